@@ -1,0 +1,438 @@
+==========================================
+Robust Image Aligner: Block Specification
+==========================================
+
+1 Design
+========
+
+The ``aligner`` block runs one iteration of robust inverse-compositional
+alignment of a 2,048-pixel affine template against warped samples that the
+warper streams in. It is one flat block in IHP SG13G2 with a core clock of
+115 MHz and an AHB-Lite clock of 80 MHz.
+
+In pass 1 the block takes one 12-bit sample a cycle, subtracts the stored
+template sample, writes the error to the error banks and counts its magnitude
+in a 512-bin histogram. The median of the histogram sets a robust scale. In
+pass 2 the block rereads each pixel's error and its six steepest-descent
+values, looks up a weight in a 64-entry programmable table and accumulates the
+28 unique terms of the weighted Hessian, gradient and residual sum. A
+sequential LDL solver then solves the regularized 6x6 system and returns the
+parameter update to the warper. The warper applies the update before it
+streams the next iteration, so iterations never overlap.
+
+The ports, registers and reset behaviour are specified in the Interface
+Specification. This document gives the function, the number formats, the
+schedule, the clocking and the floorplan.
+
+2 Units
+=======
+
+The block holds six units, a sequencer and the memory, clock-gate and
+synchronizer wrappers, one module per file. They are listed in the following
+table.
+
+==================  ===============================  ==========================================================
+Unit                Module                           Function
+==================  ===============================  ==========================================================
+Error and histogram ``err_hist``                     pass 1 error, error write, histogram update, bank clear
+Median and scale    ``median_scale``                 histogram scan, median bin, scale, reciprocal of the scale
+Weight              ``weight``                       weight index, weight table, weighted vector
+Accumulator array   ``mac_array``, ``mac_cell``      ``MAC_CELLS`` multiply-accumulate cells, 28 accumulators
+Solver              ``ldl_solver``                   exponent pass, regularized LDL solve, update register
+AHB-Lite registers  ``ahb_regs``                     AHB-Lite slave, clock-domain bridge, register file
+Sequencer           ``aligner_ctrl``                 template load, iteration phases, stream handshakes
+==================  ===============================  ==========================================================
+
+``MAC_CELLS`` is the one sizing parameter. It is chosen from 5, 6 and 7 after
+the first synthesis (section 9). Pass 2 takes ``ceil(28/MAC_CELLS)`` cycles a
+pixel.
+
+3 Memories
+==========
+
+All memories are kit macros behind wrappers. Bit masks are tied high, BIST
+inputs are inactive and ``A_DLY``/``B_DLY`` are tied high. The organization is
+given in the following table.
+
+===============================  =====  =========================  ======================================
+Macro                            Count  Wrapper                    Contents
+===============================  =====  =========================  ======================================
+RM_IHPSG13_1P_512x64_c2_bm_bist  8      ``sram_sp_512x64``         pixel records, two banks a quarter
+RM_IHPSG13_1P_512x16_c2_bm_bist  4      ``sram_sp_512x16``         pixel errors, one bank a quarter
+RM_IHPSG13_2P_512x16_c2_bm_bist  2      ``sram_tp_512x16``         ping-pong histograms, 16-bit counts
+===============================  =====  =========================  ======================================
+
+Pixel ``p`` (0 to 2,047) lives in quarter ``p[10:9]`` at word ``p[8:0]``. Its
+128-bit record is one template-load beat, laid out as in the following table.
+The ``lo`` bank of a quarter holds record bits 63:0 and the ``hi`` bank bits
+127:64.
+
+===========  =====================================================
+Bits         Field
+===========  =====================================================
+15:0         ``g0``, steepest-descent value 0, signed 16-bit
+31:16        ``g1``
+47:32        ``g2``
+63:48        ``g3``
+79:64        ``g4``
+95:80        ``g5``
+107:96       ``t``, template sample, unsigned 12-bit
+127:108      reserved, stored and never read
+===========  =====================================================
+
+The error of pixel ``p`` is stored sign-extended to 16 bits in error bank
+``p[10:9]`` at word ``p[8:0]``.
+
+Iteration ``k`` (counted from 0 after a core reset) builds its histogram in
+bank ``k mod 2`` and clears the other bank during its own pass 1. After a core
+reset, bank 0 is cleared before the sample port becomes ready (512 cycles).
+
+The slow-corner clock-to-output of every macro is 6.3 to 6.6 ns of the
+8.695 ns period. Every read data pin therefore feeds a read register placed at
+the macro with no logic in between, and selection between quarters happens in
+the next cycle.
+
+4 Datapath
+==========
+
+4.1 Number formats
+------------------
+
+Every value in the datapath is an integer. The formats are given in the
+following table. ``Qm.n`` is signed two's complement with ``n`` fraction bits
+and ``Um.n`` is unsigned.
+
+==================  ========  ===============  =====================================================
+Value               Bits      Format           Definition
+==================  ========  ===============  =====================================================
+sample ``s``        12        U12.0            ``smp_data``
+template ``t``      12        U12.0            record bits 107:96
+error ``e``         16        Q16.0            ``s - t``, range -4,095 to 4,095
+bin ``b``           9         U9.0             ``|e| >> 3``
+count               16        U16.0            histogram entry, at most 2,048
+median bin ``m``    9         U9.0             lowest bin whose running count reaches 1,024
+scale ``S``         16        U13.3            robust scale in LSB of the sample, see 4.3
+reciprocal ``R``    24        U24.0            ``min(floor(2^24 / S), 2^24 - 1)``
+weight index        6         U6.0             ``min((|e| * R) >> 18, 63)``
+weight ``w``        16        U0.16            weight table entry
+weighted value      16        Q16.0            ``wv[i] = (w * v[i]) >>> 16``
+term product        32        Q32.0            ``wv[i] * v[j]``
+accumulator         48        Q48.0            sum of term products over 2,048 pixels
+solver word         40        Q40.0            accumulator units after the exponent shift
+factor ``L``        32        Q8.24            LDL factor, saturated
+pivot reciprocal    33        U33.0            ``floor(2^63 / M)``, ``M`` the normalized pivot
+solution ``x``      40        Q16.24           parameter update inside the solver
+``upd_param[i]``    24        Q8.16            ``sat24(x[i] >>> 8)``
+``upd_scale``       16        U13.3            ``S``
+``upd_residual``    16        U16.0            ``sat16(acc[27] >> 11)``
+==================  ========  ===============  =====================================================
+
+``>>>`` is an arithmetic shift (rounding toward minus infinity) and ``>>`` a
+logical shift of a non-negative value. ``satN`` clamps to the range of an
+N-bit signed value, and ``sat16`` of ``upd_residual`` clamps to 65,535.
+
+4.2 Pass 1
+----------
+
+For each accepted sample of pixel ``p`` the block forms ``e = s - t`` and
+writes it to the error bank. The bin ``b = |e| >> 3`` lies in 0 to 511 without
+a clamp, since ``|e|`` is at most 4,095. The histogram entry of ``b`` in the
+active bank is read on port A, registered, incremented and written on port B
+two cycles later. The increment compares its bin with the writes of the two
+preceding cycles, a bubble counting as no match, and takes the newer matching
+result. A read that meets or precedes a write to its own bin is therefore
+never used, and the two-port macro's undefined result for a read and a write
+of one address in one cycle does no harm.
+
+4.3 Median, scale and reciprocal
+--------------------------------
+
+The scan reads two bins a cycle from the active bank (ports A and B) in
+ascending order and keeps the running count. The median bin ``m`` is the
+lowest bin at which the running count reaches 1,024. Since exactly 2,048
+errors are counted, ``m`` always exists.
+
+The scale is the bin centre times 1.4826, in U13.3, with a floor::
+
+    S_raw = ((8*m + 4) * 6073 + 256) >> 9
+    S     = max(S_raw, SCALE_FLOOR, 1)
+
+The constant 6073 is ``round(1.4826 * 4096)``. At ``m = 511`` the raw scale is
+48,536, which fits 16 bits. A ``SCALE_FLOOR`` of 0 acts as 1, so the
+reciprocal never divides by zero.
+
+The reciprocal ``R = min(floor(2^24 / S), 2^24 - 1)`` is formed by restoring
+division in at most 40 cycles.
+
+4.4 Weight
+----------
+
+The weight index of a pixel is ``idx = min((|e| * R) >> 18, 63)``, which is
+``floor(8 * |e| / S)`` up to the rounding of ``R``. Entry ``idx`` therefore
+covers scaled residuals from ``idx/8`` to ``(idx+1)/8``, and entry 63 holds
+every residual of 7.875 scales and more. A Huber knee at 1.345 falls in entry
+10 and a Tukey limit at 4.685 in entry 37.
+
+The weight ``w`` is the table entry in U0.16. With the vector
+``v = (g0, g1, g2, g3, g4, g5, e)`` the weighted values are
+``wv[i] = (w * v[i]) >>> 16``. Since ``w`` is below 1, every ``wv[i]`` fits
+16 bits.
+
+4.5 Accumulation
+----------------
+
+The 28 terms are ``wv[i] * v[j]`` for ``0 <= i <= j <= 6``, numbered in the
+order ``(0,0), (0,1), ..., (0,6), (1,1), ..., (1,6), ..., (6,6)``. Term 27 is
+the weighted residual sum ``(6,6)``, and terms ``(i,6)`` for ``i < 6`` form
+the gradient ``b[i]``. Term number ``t(i,j)`` is
+``i*7 - i*(i-1)/2 + (j - i)``.
+
+Each accumulator is 48 bits and is cleared at the start of pass 2. Over 2,048
+pixels a term is below ``2^41`` in magnitude, so the accumulators never wrap.
+Cell ``c`` adds term ``t = k*MAC_CELLS + c`` in cycle ``k`` of a pixel.
+
+4.6 Solver
+----------
+
+The solver reads the accumulators over the array's registered 48-bit read
+port, so no copy of them is kept.
+
+**Exponent.** The exponent ``sh`` is the smallest value in 0 to 17 at which
+every one of the 27 Hessian and gradient terms (term 27 excluded) satisfies
+``-2^30 <= acc >>> sh < 2^30``. The solver words are then
+``a[t] = acc[t] >>> sh``. The regularization and the pivot floor are given in
+accumulator units and shifted alike::
+
+    lambda' = LAMBDA >> sh
+    floor'  = PIVOT_FLOOR >> sh
+
+The exponent therefore changes neither the solution nor the meaning of the two
+registers, and the residual sum plays no part in it.
+
+**Factorization.** With ``A = H + lambda'*I`` the solver computes
+``A = L*D*L^T`` column by column. ``mul(x, y, n)`` is the exact product of a
+40-bit and a 34-bit signed value shifted right arithmetically by ``n``, which
+is 24 or ``39 + q`` (8 to 46). Every running sum is saturated to 40 bits
+after each step (``sat40``), and ``E[i][k]`` holds ``L[i][k]*D[k]``::
+
+    for j in 0..5:
+        T = A[j][j]
+        for k in 0..j-1:  T = sat40(T - mul(E[j][k], L[j][k], 24))
+        D[j] = T
+        if D[j] <= floor': singular, stop
+        q[j] = bitlength(D[j]) - 32            # -31 .. 7
+        M    = D[j] >> q[j]  (or << -q[j])     # 2^31 <= M < 2^32
+        r[j] = floor(2^63 / M)                 # 2^31 < r <= 2^32
+        for i in j+1..5:
+            T = A[i][j]
+            for k in 0..j-1:  T = sat40(T - mul(E[i][k], L[j][k], 24))
+            E[i][j] = T
+            L[i][j] = sat32(mul(T, r[j], 39 + q[j]))
+
+**Substitution.** With ``y = b``::
+
+    for i in 0..5:
+        for k in 0..i-1:  y[i] = sat40(y[i] - mul(y[k], L[i][k], 24))
+    for i in 0..5:
+        x[i] = sat40(mul(y[i], r[i], 39 + q[i]))
+    for i in 5..0:
+        for k in i+1..5:  x[i] = sat40(x[i] - mul(x[k], L[k][i], 24))
+
+``x`` is in Q16.24 and the update is ``upd_param[i] = sat24(x[i] >>> 8)``.
+
+**Singular system.** A pivot at or below ``floor'`` ends the solve. The update
+is then sent with all six parameters zero, and ``STATUS.singular`` is set
+until software clears it. ``upd_scale`` and ``upd_residual`` are sent as
+usual.
+
+**Residual.** ``upd_residual = min(acc[27] >> 11, 65535)``, the weighted mean
+squared error of the 2,048 pixels.
+
+The solve takes at most 600 cycles after the 28-cycle exponent pass. The
+exact order of the multiplications inside one running sum is the order given
+above, because each step saturates.
+
+5 Sequencing
+============
+
+5.1 States
+----------
+
+The sequencer has the states given in the following table.
+
+============  ==================================================================
+State         Activity
+============  ==================================================================
+``CLEAR``     after a core reset, bank 0 of the histogram is cleared (512 cycles)
+``IDLE``      ``tpl_ready`` high, waiting for a template beat or an iteration
+``LOAD``      template beats are written until 2,048 have been accepted
+``PASS1``     one sample a cycle, error write, histogram update, idle bank clear
+``MEDIAN``    histogram scan, scale and reciprocal
+``PASS2``     weight and accumulation, ``ceil(28/MAC_CELLS)`` cycles a pixel
+``SOLVE``     exponent pass and LDL solve
+``UPDATE``    ``upd_valid`` high until ``upd_ready``
+============  ==================================================================
+
+An iteration runs from the cycle in which its first sample is accepted to the
+cycle in which its update is accepted. ``STATUS.busy`` is set over exactly that
+span.
+
+5.2 Iteration budget
+--------------------
+
+The budget at ``MAC_CELLS = 5``, with ``smp_valid`` and ``upd_ready`` held high,
+is given in the following table.
+
+=============================================  ======
+Phase                                          Cycles
+=============================================  ======
+Pass 1, 2,048 samples and drain                2,056
+Median scan, two bins a cycle, and scale       264
+Reciprocal of the scale                        40
+Pass 2, 2,048 x 6 and pipeline                 12,304
+Exponent pass over the accumulators            28
+Solve                                          600
+Update handshake                               1
+Total, against the limit of 15,500             15,293
+=============================================  ======
+
+The testbench prints ``FIGURE iteration_cycles N`` for the longest iteration of
+its workload run, which sign-off reads as ``bench_iteration_cycles``.
+
+6 Clocks, resets and modes
+==========================
+
+6.1 Clocks
+----------
+
+The clocks are given in the following table. They are asynchronous to each
+other.
+
+===========  ===========  ========  =======================================
+Clock        Frequency    Period    Domain
+===========  ===========  ========  =======================================
+``core_clk`` 115 MHz      8.695 ns  datapath, memories, sequencer, core half
+``ahb_clk``  80 MHz       12.5 ns   AHB-Lite slave and the bridge's AHB half
+===========  ===========  ========  =======================================
+
+The setup uncertainty is 250 ps and the hold uncertainty 40 ps. In the scan
+shift mode both clocks run at 25 MHz (40 ns).
+
+The core clock tree feeds the macro clock pins from an early tap, so that the
+macros are clocked about 0.5 ns (slow corner) ahead of the mean register
+arrival. This gives the read paths 0.5 ns and takes the same amount from the
+macro input hold at the slow corner. At the fast corner the advance is only
+about 0.25 ns, so the macro inputs still need one or two delay cells each.
+
+6.2 Clock gates
+---------------
+
+Clock gates use the kit's ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper,
+with ``scan_en`` on the test enable. There is one gate for each pixel-record
+quarter, each error bank, each histogram bank and each MAC cell.
+
+6.3 Resets
+----------
+
+``core_rst_n`` asserts asynchronously and releases through a two-flop reset
+synchronizer on ``core_clk``. ``ahb_rst_n`` must be released synchronously to
+``ahb_clk``, as AHB requires, and resets the AHB-domain registers directly, so
+that an access in the first cycle after the release is taken. Its recovery and
+removal are timed at the port. ``test_mode`` routes ``core_rst_n`` past its
+synchronizer.
+
+The bridge, the effect of each reset alone and each reset's minimum length are
+specified in the Interface Specification, section 5.
+
+6.4 Modes
+---------
+
+The sign-off modes are given in the following table.
+
+=========  ============  =============  =====================================
+Mode       Clocks        Case analysis  Purpose
+=========  ============  =============  =====================================
+``func``   115 / 80 MHz  ``test_mode`` = 0, ``scan_en`` = 0  mission
+``shift``  25 / 25 MHz   ``test_mode`` = 1, ``scan_en`` = 1  scan shift
+=========  ============  =============  =====================================
+
+Full scan uses eight chains. Chains 0 to 6 are on ``core_clk`` and chain 7 on
+``ahb_clk``. No chain mixes clocks or ends on a synchronizer's first stage.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The outline is a landscape rectangle of 1.5:1. The starting utilization is the
+standard-cell area of the netlist that enters placement (scan flops in, no
+tree or repair buffers) over the core area less the macro footprints. At 56%
+the core area is::
+
+    A_core = A_macro + A_std / 0.56
+    A_macro = 8 * 784.48 * 191.34 + 4 * 236.8 * 191.34 + 2 * 402.61 * 219.77
+            = 1,558,749 um2
+
+The outline is fixed at RTL freeze from the measured ``A_std``.
+
+7.2 Bands
+---------
+
+Macros are placed in R0, MX, MY or R180, never turned, so that their vertical
+Metal4 supply pins cross the horizontal Metal5 straps. Each macro faces its pin
+edge to a logic channel. The bands, from north to south, are given in the
+following table. Their heights are computed in the floorplan script from the
+macro sizes, the halos and the outline.
+
+=====  ===========  ===================================================================
+Band   Height (um)  Contents
+=====  ===========  ===================================================================
+R0     219.77       error banks 0 and 1 and histogram 0 west, histogram 1 and error banks
+                    2 and 3 east, pins south, a gap at the centre for the AHB pins
+C0     rest         ``err_hist``, ``median_scale``, ``ahb_regs``, error and histogram reads
+R1     191.34       pixel records of quarter 0, pins north
+R2     191.34       quarters 1 and 2, west and east, pins south
+C1     rest         read registers of quarters 1 and 2, MAC cells
+R3     191.34       quarters 1 and 2, pins north
+R4     191.34       quarter 3, pins south
+C2     rest         quarter 3 read registers, template load entry, weight table
+=====  ===========  ===================================================================
+
+A central spine splits the pixel-record rows and joins the three channels. It
+holds the weight datapath, one MAC cell, the array's read port and the solver.
+Each region (spine, each channel and the R0 gap) is budgeted at no more than
+65% starting density.
+
+7.3 Pins and layers
+-------------------
+
+The warper ports and ``core_clk`` are on the west edge, the template load on
+the south edge, the AHB-Lite slave on the north edge and the test ports on the
+east edge. Signals use Metal1 to Metal5. The block grid uses Metal1 followpins,
+horizontal Metal5 straps over cells and macros and vertical TopMetal1 straps,
+which are the block's supply pins. TopMetal2 is left to the chip. Static IR
+drop is at most 3% on each rail.
+
+8 Timing structure
+==================
+
+Two loops are fixed at one cycle: the histogram increment with same-bin
+forwarding, and each accumulator's 48-bit add of a registered product. Every
+data port is registered inside the block. The handshake inputs (``smp_valid``,
+``tpl_valid``, ``upd_ready``) feed the handshake logic directly, so a transfer
+completes in the cycle in which valid and ready are both high.
+
+The port budgets are 3.1 ns for the warper ports, 3.75 ns for the template load
+and 6.25 ns of the 12.5 ns period for AHB-Lite, counted from the mean clock
+arrival at the registers. Hold buffers are expected on scan paths and on the
+macro data inputs and must stay below 10% of the cell area.
+
+9 Sizing
+========
+
+``MAC_CELLS`` is set once, after the first synthesis, to the value of 5, 6 or 7
+whose cell count comes nearest 32,000. Below 5 an iteration cannot meet
+15,500 cycles, and 8 runs at the rate of 7. If 5 is already above 32,000, it
+stays at 5 and the planned size is corrected. The choice is recorded in
+runs/.

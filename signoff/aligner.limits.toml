@@ -1,0 +1,68 @@
+# aligner: the specification's limits (A-stepping)
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 64000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[timing]
+max_slew_ns = 1.0
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 8.695
+uncertainty_ns = [0.04, 0.25]
+
+[[timing.clock]]
+name = "ahb_clk"
+modes = ["func"]
+period_ns = 12.5
+uncertainty_ns = [0.04, 0.25]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.04, 0.25]
+
+[[timing.port]]
+name = "smp_*"
+modes = ["func"]
+input_ns = [0.0, 3.1]
+output_ns = [0.0, 3.1]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "upd_*"
+modes = ["func"]
+input_ns = [0.0, 3.1]
+output_ns = [0.0, 3.1]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "tpl_*"
+modes = ["func"]
+input_ns = [0.0, 3.75]
+output_ns = [0.0, 3.75]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "h*"
+modes = ["func"]
+input_ns = [0.0, 6.25]
+output_ns = [0.0, 6.25]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[goal]]
+figure = "bench_iteration_cycles"
+max = 15500
