@@ -102,7 +102,7 @@ following table.
 ==============================================  ========================================================
 Case                                            Outcome
 ==============================================  ========================================================
-template beat and sample valid in an idle cycle the beat is taken, the sample waits
+template beat and sample valid when idle        the beat is taken, the sample waits
 template beat during an iteration               waits until the update has been accepted
 sample during a template load                   waits until the load ends
 ``CTRL`` write during an iteration              taken; clearing ``enable`` lets the iteration finish
@@ -139,24 +139,24 @@ The registers are given in the following table. Offsets are byte addresses.
 Unused bits read as 0 and are ignored on writes. A configuration register
 accepts writes only while ``CTRL.enable`` is clear and no iteration runs.
 
-=============  ==============  ======  ===========  ====================================================
-Offset         Name            Access  Reset        Description
-=============  ==============  ======  ===========  ====================================================
-0x000          ``ID``          RO      0x414C4701   block identifier, AHB domain
-0x004          ``CTRL``        RW      0            bit 0 ``enable``, always writable
-0x008          ``STATUS``      RO/W1C  0            see section 3.3
-0x00C          ``SCALE_FLOOR`` RW      0x0008       bits 15:0, least scale in U13.3, configuration
-0x010          ``LAMBDA``      RW      0            bits 31:0, regularization in accumulator units, configuration
-0x014          ``PIVOT_FLOOR`` RW      0            bits 31:0, pivot floor in accumulator units, configuration
-0x018          ``ITERATIONS``  RO      0            bits 15:0, updates accepted since reset, wraps
-0x020          ``MEDIAN``      RO      0            bits 8:0, median bin of the latest scan
-0x024          ``SCALE``       RO      0            bits 15:0, scale of the latest scan
-0x028          ``RECIPROCAL``  RO      0            bits 23:0, reciprocal of the latest scale
-0x02C          ``EXPONENT``    RO      0            bits 4:0, exponent of the latest solve
-0x100 + 8*t    ``ACC_LO[t]``   RO      0            bits 31:0 of accumulator ``t``, 0 to 27
-0x104 + 8*t    ``ACC_HI[t]``   RO      0            bits 47:32 of accumulator ``t``, sign-extended to 32 bits
-0x200 + 4*n    ``WEIGHT[n]``   RW      0xFFFF       bits 15:0, weight table entry ``n``, 0 to 63, configuration
-=============  ==============  ======  ===========  ====================================================
+=============  ================  ======  ===========  ===========================================================
+Offset         Name              Access  Reset        Description
+=============  ================  ======  ===========  ===========================================================
+0x000          ``ID``            RO      0x414C4701   block identifier, AHB domain
+0x004          ``CTRL``          RW      0            bit 0 ``enable``, always writable
+0x008          ``STATUS``        RO/W1C  0            see section 3.3
+0x00C          ``SCALE_FLOOR``   RW      0x0008       bits 15:0, least scale in U13.3, configuration
+0x010          ``LAMBDA``        RW      0            bits 31:0, regularization in accumulator units, configuration
+0x014          ``PIVOT_FLOOR``   RW      0            bits 31:0, pivot floor in accumulator units, configuration
+0x018          ``ITERATIONS``    RO      0            bits 15:0, updates accepted since reset, wraps
+0x020          ``MEDIAN``        RO      0            bits 8:0, median bin of the latest scan
+0x024          ``SCALE``         RO      0            bits 15:0, scale of the latest scan
+0x028          ``RECIPROCAL``    RO      0            bits 23:0, reciprocal of the latest scale
+0x02C          ``EXPONENT``      RO      0            bits 4:0, exponent of the latest solve
+0x100 + 8*t    ``ACC_LO[t]``     RO      0            bits 31:0 of accumulator ``t``, 0 to 27
+0x104 + 8*t    ``ACC_HI[t]``     RO      0            bits 47:32 of accumulator ``t``, sign-extended to 32 bits
+0x200 + 4*n    ``WEIGHT[n]``     RW      0xFFFF       bits 15:0, weight table entry ``n``, 0 to 63, configuration
+=============  ================  ======  ===========  ===========================================================
 
 ``MEDIAN``, ``SCALE`` and ``RECIPROCAL`` are written when the reciprocal is
 done, and ``EXPONENT`` when the exponent pass ends. The accumulators hold the

@@ -31,17 +31,17 @@ The block holds six units, a sequencer and the memory, clock-gate and
 synchronizer wrappers, one module per file. They are listed in the following
 table.
 
-==================  ===============================  ==========================================================
-Unit                Module                           Function
-==================  ===============================  ==========================================================
-Error and histogram ``err_hist``                     pass 1 error, error write, histogram update, bank clear
-Median and scale    ``median_scale``                 histogram scan, median bin, scale, reciprocal of the scale
-Weight              ``weight``                       weight index, weight table, weighted vector
-Accumulator array   ``mac_array``, ``mac_cell``      ``MAC_CELLS`` multiply-accumulate cells, 28 accumulators
-Solver              ``ldl_solver``                   exponent pass, regularized LDL solve, update register
-AHB-Lite registers  ``ahb_regs``                     AHB-Lite slave, clock-domain bridge, register file
-Sequencer           ``aligner_ctrl``                 template load, iteration phases, stream handshakes
-==================  ===============================  ==========================================================
+====================  ===============================  ==========================================================
+Unit                  Module                           Function
+====================  ===============================  ==========================================================
+Error and histogram   ``err_hist``                     pass 1 error, error write, histogram update, bank clear
+Median and scale      ``median_scale``                 histogram scan, median bin, scale, reciprocal of the scale
+Weight                ``weight``                       weight index, weight table, weighted vector
+Accumulator array     ``mac_array``, ``mac_cell``      ``MAC_CELLS`` multiply-accumulate cells, 28 accumulators
+Solver                ``ldl_solver``                   exponent pass, regularized LDL solve, update register
+AHB-Lite registers    ``ahb_regs``                     AHB-Lite slave, clock-domain bridge, register file
+Sequencer             ``aligner_ctrl``                 template load, iteration phases, stream handshakes
+====================  ===============================  ==========================================================
 
 ``MAC_CELLS`` is the one sizing parameter. It is chosen from 5, 6 and 7 after
 the first synthesis (section 9). Pass 2 takes ``ceil(28/MAC_CELLS)`` cycles a
@@ -308,12 +308,12 @@ its workload run, which sign-off reads as ``bench_iteration_cycles``.
 The clocks are given in the following table. They are asynchronous to each
 other.
 
-===========  ===========  ========  =======================================
-Clock        Frequency    Period    Domain
-===========  ===========  ========  =======================================
-``core_clk`` 115 MHz      8.695 ns  datapath, memories, sequencer, core half
-``ahb_clk``  80 MHz       12.5 ns   AHB-Lite slave and the bridge's AHB half
-===========  ===========  ========  =======================================
+============  ===========  ========  ==========================================
+Clock         Frequency    Period    Domain
+============  ===========  ========  ==========================================
+``core_clk``  115 MHz      8.695 ns  datapath, memories, sequencer, core half
+``ahb_clk``   80 MHz       12.5 ns   AHB-Lite slave and the bridge's AHB half
+============  ===========  ========  ==========================================
 
 The setup uncertainty is 250 ps and the hold uncertainty 40 ps. In the scan
 shift mode both clocks run at 25 MHz (40 ns).
@@ -349,12 +349,12 @@ specified in the Interface Specification, section 5.
 
 The sign-off modes are given in the following table.
 
-=========  ============  =============  =====================================
-Mode       Clocks        Case analysis  Purpose
-=========  ============  =============  =====================================
-``func``   115 / 80 MHz  ``test_mode`` = 0, ``scan_en`` = 0  mission
-``shift``  25 / 25 MHz   ``test_mode`` = 1, ``scan_en`` = 1  scan shift
-=========  ============  =============  =====================================
+=========  ============  ======================================  ==========
+Mode       Clocks        Case analysis                           Purpose
+=========  ============  ======================================  ==========
+``func``   115 / 80 MHz  ``test_mode`` = 0, ``scan_en`` = 0      mission
+``shift``  25 / 25 MHz   ``test_mode`` = 1, ``scan_en`` = 1      scan shift
+=========  ============  ======================================  ==========
 
 Full scan uses eight chains. Chains 0 to 6 are on ``core_clk`` and chain 7 on
 ``ahb_clk``. No chain mixes clocks or ends on a synchronizer's first stage.

@@ -1,0 +1,63 @@
+=====================================
+Robust Image Aligner: Design Review
+=====================================
+
+1 Scope
+=======
+
+The architecture plan was reviewed against the requirements before any design
+work, and again later by reading the plan and the requirements alone. Each
+finding was worked through a concrete case. The plan was then fixed, and every
+finding is covered by a test or a run of this repository. The runs named in
+the last column are the testbench runs of ``tb/aligner_tb.sv`` (by their
+plusargs) and the flow and sign-off runs recorded in runs/.
+
+2 First review
+==============
+
+The findings of the first review are given in the following table.
+
+=====  ========  ==========================================================  ===========================================================  ==============================================
+Item   Severity  Failing case                                                Fix                                                          Covered by
+=====  ========  ==========================================================  ===========================================================  ==============================================
+DR-1   high      After an odd number of accesses a toggle bridge replays     Four-phase level handshake; each half acts only on a         ``test=core_reset``, ``test=ahb_reset``:
+                 the last access into a core domain that was reset alone.    rising level seen after the other side was seen low.         read-back after each reset alone, odd and
+                                                                                                                                          even access counts, each bridge cycle
+DR-2   medium    Core reset just after a read's acknowledge returns the      Holding registers without reset; a caught acknowledge        ``test=core_reset``: core reset in each core
+                 cleared read data with OKAY.                                returns valid data, a missed one ends in ERROR.              cycle around a read's acknowledge
+DR-3   medium    A guard on ``enable`` alone either locks ``enable`` or      ``CTRL`` always writable; other configuration writes only    ``test=ahb``: writes in each phase of an
+                 lets the weight table change under a running iteration.     with ``enable`` clear and no iteration running.              iteration, response and effect checked
+DR-4   medium    A median in bin 0 gives a zero scale and a division by      Scale at the bin centre, ``1.4826*(8m+4)``, with a           ``test=extremes``: all errors zero, 1,024 and
+                 zero in the reciprocal.                                     programmable floor that acts as at least 1.                  1,025 errors in bin 0
+DR-5   high      A registered ready delivers each update twice; registered   Handshake inputs feed the logic directly; ``upd_valid``      ``test=workload`` (``upd_ready`` held high),
+                 valids accept a beat and a sample in one cycle.             falls after the transfer; a beat goes before a sample.       ``test=backpressure``
+DR-6   medium    The sizing rule could pick 3, 4 or 8 cells, which miss      ``MAC_CELLS`` is chosen from 5, 6 and 7 only.                first synthesis record in runs/,
+                 the throughput or add cells for nothing.                                                                                 ``FIGURE iteration_cycles`` of ``test=workload``
+DR-7   high      The spine and C1 held nearly all the logic at about 85%     65% budget per region, solver reads in place, units moved    region density report of the first placement
+                 starting density.                                           to C0 and C2.                                                (runs/)
+DR-8   medium    The band table left no room for halos or smaller macros.    Band heights and spine width computed from the LEF sizes,    floorplan check in CI
+                                                                             the halos and the outline.
+DR-9   low       Macro input hold was understated (1.38 ns address, 1.22     Figures corrected; one or two delay cells expected on each   hold slack and hold-buffer area after the
+                 ns data at the slow corner).                                macro input.                                                 first route (runs/)
+DR-10  low       A read that meets a write to its own bin on the two-port    Forwarding of the two preceding writes; such a read is       every bench run, with the histogram macro's
+                 histogram returns undefined data.                           never used.                                                  model returning random data on a collision
+=====  ========  ==========================================================  ===========================================================  ==============================================
+
+3 Second review
+===============
+
+The cases of the second review are given in the following table.
+
+=====  ========  ==========================================================  ===========================================================  ==============================================
+Item   Severity  Failing case                                                Fix                                                          Covered by
+=====  ========  ==========================================================  ===========================================================  ==============================================
+SR-1   high      A write in the first cycle after ``ahb_rst_n`` releases     ``ahb_rst_n`` is released synchronously to ``ahb_clk``,      ``test=ahb_reset``: a write in the first
+                 is lost but answered OKAY, since a local release            as AHB requires, and resets the AHB half directly;           cycle after release with ``hready`` from
+                 synchronizer holds the slave in reset for two more edges.   recovery and removal are timed at the port.                  another slave, then a read-back
+SR-2   medium    With a common exponent applied, ``LAMBDA`` and the pivot    Both are given in accumulator units and shifted by the       ``test=extremes`` case ``flat_floor``; the
+                 floor change meaning with the image, and a noise-only       exponent; the exponent is taken from the 27 Hessian and      model's tests of the shifted floor
+                 update passes as valid.                                     gradient terms only.
+SR-3   medium    The weight-table step and the update formats were           Table step of 1/8 scale with entry 63 as the clamp;          model tests of the index and formats, every
+                 undefined, so software and the block could read them        ``upd_param`` Q8.16 with floor rounding and saturation,      update compared bit for bit with the model
+                 differently and a large update could wrap.                  ``upd_scale`` U13.3, ``upd_residual`` the saturated mean.
+=====  ========  ==========================================================  ===========================================================  ==============================================
