@@ -93,6 +93,12 @@ high. ``upd_param``, ``upd_scale`` and ``upd_residual`` are stable while
 ``upd_valid`` is high, and hold their values after the transfer until the next
 update.
 
+The update is ``(H + lambda*I)^-1 * b`` in the units of the steepest-descent
+values, so parameter ``i`` belongs to ``g_i`` of the template records. Their
+geometric meaning and the way the warper composes the update are set by the
+software that builds the records. The test workload uses the order
+``x*Tx, x*Ty, y*Tx, y*Ty, Tx, Ty`` with inverse composition.
+
 2.5 Requests that meet
 ----------------------
 

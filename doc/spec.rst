@@ -158,7 +158,8 @@ The scale is the bin centre times 1.4826, in U13.3, with a floor::
     S     = max(S_raw, SCALE_FLOOR, 1)
 
 The constant 6073 is ``round(1.4826 * 4096)``. At ``m = 511`` the raw scale is
-48,536, which fits 16 bits. A ``SCALE_FLOOR`` of 0 acts as 1, so the
+48,537, which fits 16 bits. The raw scale is at least 47 (bin 0), so the floor
+acts only when it is set above 47. A ``SCALE_FLOOR`` of 0 acts as 1, so the
 reciprocal never divides by zero.
 
 The reciprocal ``R = min(floor(2^24 / S), 2^24 - 1)`` is formed by restoring
@@ -200,14 +201,21 @@ port, so no copy of them is kept.
 **Exponent.** The exponent ``sh`` is the smallest value in 0 to 17 at which
 every one of the 27 Hessian and gradient terms (term 27 excluded) satisfies
 ``-2^30 <= acc >>> sh < 2^30``. The solver words are then
-``a[t] = acc[t] >>> sh``. The regularization and the pivot floor are given in
-accumulator units and shifted alike::
+``a[t] = acc[t] >>> sh``. ``LAMBDA`` and ``PIVOT_FLOOR`` are unsigned 32-bit values in
+accumulator units and are shifted alike::
 
     lambda' = LAMBDA >> sh
     floor'  = PIVOT_FLOOR >> sh
 
 The exponent therefore changes neither the solution nor the meaning of the two
 registers, and the residual sum plays no part in it.
+
+The exponent only shifts right, so a system whose largest term is far below
+``2^30`` is solved with fewer significant bits (about 12 at ``2^16``). Real
+images give words near ``2^30``.
+
+**Matrix.** Entry ``(i, j)`` of ``H`` is ``a[t(min(i,j), max(i,j))]`` for
+``i, j < 6``, and ``b[i] = a[t(i,6)]``.
 
 **Factorization.** With ``A = H + lambda'*I`` the solver computes
 ``A = L*D*L^T`` column by column. ``mul(x, y, n)`` is the exact product of a
