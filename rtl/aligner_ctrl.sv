@@ -230,9 +230,7 @@ module aligner_ctrl #(
       end else if (pass2_issue) begin
         rec_pixel <= pass2_count[10:0];
       end
-      if (tpl_accept) begin
-        rec_wdata <= tpl_data;
-      end
+      rec_wdata   <= tpl_data;
     end
   end
 

@@ -29,8 +29,9 @@ module weight (
   logic [8:1]        stage;
   logic [1:0]        quarter_d1;
   logic [1:0]        quarter_d2;
+  logic [1:0]        quarter_d3;
+  logic [1:0]        quarter_d4;
 
-  logic [6:0][15:0]  vector_read;
   logic [11:0]       magnitude;
   logic [17:0]       index_product;
   logic [15:0]       weight_value;
@@ -66,44 +67,51 @@ module weight (
   // Pixel stages
   // ---------------------------------------------------------------------------
   // Reads of the pixel records are issued no closer than four cycles apart,
-  // so every stage register below holds one pixel for the four cycles that
-  // its consumers need.
+  // so the read registers and every stage register below hold one pixel for
+  // the four cycles that their consumers need.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage      <= '0;
       quarter_d1 <= '0;
       quarter_d2 <= '0;
+      quarter_d3 <= '0;
+      quarter_d4 <= '0;
     end else begin
       stage      <= {stage[7:1], issue};
       quarter_d1 <= issue_quarter;
       quarter_d2 <= quarter_d1;
+      quarter_d3 <= quarter_d2;
+      quarter_d4 <= quarter_d3;
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Quarter select
+  // Error magnitude
   // ---------------------------------------------------------------------------
   assign error_select     = error_rd[quarter_d2];
   assign magnitude_select = error_select[15] ? 12'(-error_select) : error_select[11:0];
 
-  always_comb begin
-    vector_select[0] = record_lo[quarter_d2][15:0];
-    vector_select[1] = record_lo[quarter_d2][31:16];
-    vector_select[2] = record_lo[quarter_d2][47:32];
-    vector_select[3] = record_lo[quarter_d2][63:48];
-    vector_select[4] = record_hi[quarter_d2][15:0];
-    vector_select[5] = record_hi[quarter_d2][31:16];
-    vector_select[6] = error_select;
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      vector_read <= '0;
-      magnitude   <= '0;
+      magnitude <= '0;
     end else if (stage[2]) begin
-      vector_read <= vector_select;
-      magnitude   <= magnitude_select;
+      magnitude <= magnitude_select;
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Vector select
+  // ---------------------------------------------------------------------------
+  // The vector is taken from the read registers two cycles after the error,
+  // while they still hold the same pixel.
+  always_comb begin
+    vector_select[0] = record_lo[quarter_d4][15:0];
+    vector_select[1] = record_lo[quarter_d4][31:16];
+    vector_select[2] = record_lo[quarter_d4][47:32];
+    vector_select[3] = record_lo[quarter_d4][63:48];
+    vector_select[4] = record_hi[quarter_d4][15:0];
+    vector_select[5] = record_hi[quarter_d4][31:16];
+    vector_select[6] = error_rd[quarter_d4];
   end
 
   // ---------------------------------------------------------------------------
@@ -123,7 +131,7 @@ module weight (
       end
       if (stage[4]) begin
         weight_value <= weight_table[index];
-        vector_hold  <= vector_read;
+        vector_hold  <= vector_select;
       end
     end
   end
