@@ -27,6 +27,8 @@ module mac_array #(
   logic [PHASE_BITS-1:0] select_phase;
   logic                  operand_valid;
   logic [PHASE_BITS-1:0] operand_phase;
+  logic                  partial_valid;
+  logic [PHASE_BITS-1:0] partial_phase;
   logic                  product_valid;
   logic [PHASE_BITS-1:0] product_phase;
   logic                  cell_enable;
@@ -50,6 +52,8 @@ module mac_array #(
       phase         <= '0;
       operand_valid <= 1'b0;
       operand_phase <= '0;
+      partial_valid <= 1'b0;
+      partial_phase <= '0;
       product_valid <= 1'b0;
       product_phase <= '0;
     end else begin
@@ -64,12 +68,14 @@ module mac_array #(
       end
       operand_valid <= select_valid;
       operand_phase <= select_phase;
-      product_valid <= operand_valid;
-      product_phase <= operand_phase;
+      partial_valid <= operand_valid;
+      partial_phase <= operand_phase;
+      product_valid <= partial_valid;
+      product_phase <= partial_phase;
     end
   end
 
-  assign busy        = select_valid | operand_valid | product_valid;
+  assign busy        = select_valid | operand_valid | partial_valid | product_valid;
   assign cell_enable = busy | clear;
 
   // ---------------------------------------------------------------------------

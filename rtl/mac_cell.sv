@@ -47,8 +47,13 @@ module mac_cell #(
 
   logic [CYCLES-1:0][15:0] slot_a;
   logic [CYCLES-1:0][15:0] slot_b;
+  logic [15:0]             select_a;
+  logic [15:0]             select_b;
+  logic [47:0]             acc_select;
   logic [15:0]             operand_a;
   logic [15:0]             operand_b;
+  logic [24:0]             partial_low;
+  logic [23:0]             partial_high;
   logic [31:0]             product;
   logic [47:0]             acc_sum;
 
@@ -66,25 +71,51 @@ module mac_cell #(
     end
   end
 
+  always_comb begin
+    select_a = '0;
+    select_b = '0;
+    for (int slot = 0; slot < CYCLES; slot++) begin
+      if (select_phase == PHASE_BITS'(slot)) begin
+        select_a = slot_a[slot];
+        select_b = slot_b[slot];
+      end
+    end
+  end
+
   // ---------------------------------------------------------------------------
-  // Operand and product registers
+  // Operand, partial product and product registers
   // ---------------------------------------------------------------------------
+  // The product is formed over two cycles, from the two bytes of operand b,
+  // because a whole 16x16 product does not fit one cycle at the slow corner.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      operand_a <= '0;
-      operand_b <= '0;
-      product   <= '0;
+      operand_a    <= '0;
+      operand_b    <= '0;
+      partial_low  <= '0;
+      partial_high <= '0;
+      product      <= '0;
     end else begin
-      operand_a <= slot_a[select_phase];
-      operand_b <= slot_b[select_phase];
-      product   <= $signed(operand_a) * $signed(operand_b);
+      operand_a    <= select_a;
+      operand_b    <= select_b;
+      partial_low  <= 25'($signed(operand_a) * $signed({1'b0, operand_b[7:0]}));
+      partial_high <= 24'($signed(operand_a) * $signed(operand_b[15:8]));
+      product      <= {partial_high, 8'd0} + {{7{partial_low[24]}}, partial_low};
     end
   end
 
   // ---------------------------------------------------------------------------
   // Accumulators
   // ---------------------------------------------------------------------------
-  assign acc_sum = acc[product_phase] + {{16{product[31]}}, product};
+  always_comb begin
+    acc_select = '0;
+    for (int slot = 0; slot < CYCLES; slot++) begin
+      if (product_phase == PHASE_BITS'(slot)) begin
+        acc_select = acc[slot];
+      end
+    end
+  end
+
+  assign acc_sum = acc_select + {{16{product[31]}}, product};
 
   for (genvar slot = 0; slot < CYCLES; slot++) begin : g_acc
     if (slot * MAC_CELLS + CELL < TERMS) begin : g_term

@@ -29,6 +29,10 @@ module median_scale (
   logic [7:0]  pair_d1;
   logic        pair_valid_d2;
   logic [7:0]  pair_d2;
+  logic        pair_valid_d3;
+  logic [7:0]  pair_d3;
+  logic [15:0] even_count;
+  logic [16:0] pair_count;
 
   logic [16:0] running;
   logic        found;
@@ -45,6 +49,8 @@ module median_scale (
   logic [24:0] quotient;
   logic        finish;
 
+  logic [15:0] even_select;
+  logic [15:0] odd_select;
   logic [16:0] count_low;
   logic [16:0] count_high;
   logic [15:0] scale_raw;
@@ -86,10 +92,32 @@ module median_scale (
   assign hist_addr_b  = {scan_pair, 1'b1};
 
   // ---------------------------------------------------------------------------
+  // Pair sum
+  // ---------------------------------------------------------------------------
+  // The pair is summed a cycle ahead, so the running count takes two adds side
+  // by side instead of two in series.
+  assign even_select = hist_rd_a[hist_bank];
+  assign odd_select  = hist_rd_b[hist_bank];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_valid_d3 <= 1'b0;
+      pair_d3       <= '0;
+      even_count    <= '0;
+      pair_count    <= '0;
+    end else begin
+      pair_valid_d3 <= pair_valid_d2;
+      pair_d3       <= pair_d2;
+      even_count    <= even_select;
+      pair_count    <= {1'b0, even_select} + {1'b0, odd_select};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Running count and median bin
   // ---------------------------------------------------------------------------
-  assign count_low  = running + {1'b0, hist_rd_a[hist_bank]};
-  assign count_high = count_low + {1'b0, hist_rd_b[hist_bank]};
+  assign count_low  = running + {1'b0, even_count};
+  assign count_high = running + pair_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -100,14 +128,14 @@ module median_scale (
       running    <= '0;
       found      <= 1'b0;
       median_bin <= '0;
-    end else if (pair_valid_d2) begin
+    end else if (pair_valid_d3) begin
       running <= count_high;
       if (!found && count_low >= HALF_COUNT) begin
         found      <= 1'b1;
-        median_bin <= {pair_d2, 1'b0};
+        median_bin <= {pair_d3, 1'b0};
       end else if (!found && count_high >= HALF_COUNT) begin
         found      <= 1'b1;
-        median_bin <= {pair_d2, 1'b1};
+        median_bin <= {pair_d3, 1'b1};
       end
     end
   end
@@ -125,7 +153,7 @@ module median_scale (
       product      <= '0;
       scale_work   <= 16'd1;
     end else begin
-      product_step <= pair_valid_d2 & (pair_d2 == 8'd255);
+      product_step <= pair_valid_d3 & (pair_d3 == 8'd255);
       scale_step   <= product_step;
       if (product_step) begin
         product <= {10'd0, median_bin, 3'd4} * {12'd0, SIGMA_GAIN};

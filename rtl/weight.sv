@@ -26,27 +26,33 @@ module weight (
 
   logic [63:0][15:0] weight_table;
 
-  logic [8:1]        stage;
+  logic [9:1]        stage;
   logic [1:0]        quarter_d1;
   logic [1:0]        quarter_d2;
   logic [1:0]        quarter_d3;
   logic [1:0]        quarter_d4;
+  logic [1:0]        quarter_d5;
 
   logic [11:0]       magnitude;
-  logic [17:0]       index_product;
+  logic [23:0]       index_low;
+  logic [23:0]       index_high;
   logic [15:0]       weight_value;
   logic [6:0][15:0]  vector_hold;
+  logic [23:0]       partial_low_a;
+  logic [23:0]       partial_high_a;
+  logic [23:0]       partial_low_b;
+  logic [23:0]       partial_high_b;
   logic [5:0][15:0]  weighted_early;
 
   logic [6:0][15:0]  vector_select;
   logic [15:0]       error_select;
   logic [11:0]       magnitude_select;
-  logic [35:0]       index_full;
+  logic [23:0]       index_sum;
   logic [5:0]        index;
   logic [15:0]       factor_a;
   logic [15:0]       factor_b;
-  logic [32:0]       product_a;
-  logic [32:0]       product_b;
+  logic [31:0]       product_a;
+  logic [31:0]       product_b;
   logic [15:0]       weighted_a;
   logic [15:0]       weighted_b;
 
@@ -76,12 +82,14 @@ module weight (
       quarter_d2 <= '0;
       quarter_d3 <= '0;
       quarter_d4 <= '0;
+      quarter_d5 <= '0;
     end else begin
-      stage      <= {stage[7:1], issue};
+      stage      <= {stage[8:1], issue};
       quarter_d1 <= issue_quarter;
       quarter_d2 <= quarter_d1;
       quarter_d3 <= quarter_d2;
       quarter_d4 <= quarter_d3;
+      quarter_d5 <= quarter_d4;
     end
   end
 
@@ -100,39 +108,50 @@ module weight (
   end
 
   // ---------------------------------------------------------------------------
-  // Vector select
-  // ---------------------------------------------------------------------------
-  // The vector is taken from the read registers two cycles after the error,
-  // while they still hold the same pixel.
-  always_comb begin
-    vector_select[0] = record_lo[quarter_d4][15:0];
-    vector_select[1] = record_lo[quarter_d4][31:16];
-    vector_select[2] = record_lo[quarter_d4][47:32];
-    vector_select[3] = record_lo[quarter_d4][63:48];
-    vector_select[4] = record_hi[quarter_d4][15:0];
-    vector_select[5] = record_hi[quarter_d4][31:16];
-    vector_select[6] = error_rd[quarter_d4];
-  end
-
-  // ---------------------------------------------------------------------------
   // Weight index and lookup
   // ---------------------------------------------------------------------------
-  assign index_full = {24'd0, magnitude} * {12'd0, recip};
-  assign index      = (|index_product[17:6]) ? 6'd63 : index_product[5:0];
+  // The index product is split at bit 12 of the reciprocal, and the halves
+  // are added in the lookup cycle. Only bits 35:18 of the product are kept.
+  assign index_sum = index_high + {12'd0, index_low[23:12]};
+  assign index     = (|index_sum[23:12]) ? 6'd63 : index_sum[11:6];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      index_product <= '0;
-      weight_value  <= '0;
-      vector_hold   <= '0;
+      index_low    <= '0;
+      index_high   <= '0;
+      weight_value <= '0;
     end else begin
       if (stage[3]) begin
-        index_product <= index_full[35:18];
+        index_low  <= magnitude * recip[11:0];
+        index_high <= magnitude * recip[23:12];
       end
       if (stage[4]) begin
         weight_value <= weight_table[index];
-        vector_hold  <= vector_select;
       end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Vector select
+  // ---------------------------------------------------------------------------
+  // The vector is taken from the read registers three cycles after the error,
+  // while they still hold the same pixel, and feeds the first products
+  // directly.
+  always_comb begin
+    vector_select[0] = record_lo[quarter_d5][15:0];
+    vector_select[1] = record_lo[quarter_d5][31:16];
+    vector_select[2] = record_lo[quarter_d5][47:32];
+    vector_select[3] = record_lo[quarter_d5][63:48];
+    vector_select[4] = record_hi[quarter_d5][15:0];
+    vector_select[5] = record_hi[quarter_d5][31:16];
+    vector_select[6] = error_rd[quarter_d5];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vector_hold <= '0;
+    end else if (stage[5]) begin
+      vector_hold <= vector_select;
     end
   end
 
@@ -140,8 +159,8 @@ module weight (
   // Weighted values, two a cycle
   // ---------------------------------------------------------------------------
   always_comb begin
-    factor_a = vector_hold[0];
-    factor_b = vector_hold[1];
+    factor_a = vector_select[0];
+    factor_b = vector_select[1];
     if (stage[6]) begin
       factor_a = vector_hold[2];
       factor_b = vector_hold[3];
@@ -154,8 +173,24 @@ module weight (
     end
   end
 
-  assign product_a  = $signed({1'b0, weight_value}) * $signed(factor_a);
-  assign product_b  = $signed({1'b0, weight_value}) * $signed(factor_b);
+  // Each product is formed over two cycles from the two bytes of the factor,
+  // because a whole 17x16 product does not fit one cycle at the slow corner.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_low_a  <= '0;
+      partial_high_a <= '0;
+      partial_low_b  <= '0;
+      partial_high_b <= '0;
+    end else begin
+      partial_low_a  <= weight_value * factor_a[7:0];
+      partial_high_a <= 24'($signed({1'b0, weight_value}) * $signed(factor_a[15:8]));
+      partial_low_b  <= weight_value * factor_b[7:0];
+      partial_high_b <= 24'($signed({1'b0, weight_value}) * $signed(factor_b[15:8]));
+    end
+  end
+
+  assign product_a  = {partial_high_a, 8'd0} + {8'd0, partial_low_a};
+  assign product_b  = {partial_high_b, 8'd0} + {8'd0, partial_low_b};
   assign weighted_a = product_a[31:16];
   assign weighted_b = product_b[31:16];
 
@@ -163,15 +198,15 @@ module weight (
     if (!rst_n) begin
       weighted_early <= '0;
     end else begin
-      if (stage[5]) begin
+      if (stage[6]) begin
         weighted_early[0] <= weighted_a;
         weighted_early[1] <= weighted_b;
       end
-      if (stage[6]) begin
+      if (stage[7]) begin
         weighted_early[2] <= weighted_a;
         weighted_early[3] <= weighted_b;
       end
-      if (stage[7]) begin
+      if (stage[8]) begin
         weighted_early[4] <= weighted_a;
         weighted_early[5] <= weighted_b;
       end
@@ -187,8 +222,8 @@ module weight (
       weighted    <= '0;
       vector      <= '0;
     end else begin
-      pixel_valid <= stage[8];
-      if (stage[8]) begin
+      pixel_valid <= stage[9];
+      if (stage[9]) begin
         weighted[5:0] <= weighted_early;
         weighted[6]   <= weighted_a;
         vector        <= vector_hold;
