@@ -27,12 +27,12 @@ module ldl_solver (
     IDLE,
     EXPONENT,
     EXPONENT_END,
-    LOAD_COLUMN,
-    FACTOR,
+    LOAD_ROW,
+    ROW_SUM,
+    ROW_FACTOR,
+    PIVOT_SUM,
     PIVOT,
     NORMALIZE,
-    DIVIDE,
-    SCALE_COLUMN,
     LOAD_RHS,
     FORWARD,
     SCALE,
@@ -46,19 +46,19 @@ module ldl_solver (
     LOAD_MASK,
     LOAD_RESIDUAL,
     LOAD_PIVOT,
-    LOAD_SCALED,
+    LOAD_ROW_WORD,
     LOAD_RHS_WORD
   } load_kind_t;
 
   // multiplier result targets
   typedef enum logic [1:0] {
     TARGET_PIVOT,
-    TARGET_SCALED,
+    TARGET_ROW,
     TARGET_FACTOR,
-    TARGET_RHS
+    TARGET_SOLUTION
   } target_kind_t;
 
-  // slot of (row, column), row > column, in the lower triangle
+  // slot of L(row, column), row > column
   function automatic logic [3:0] lower_slot(input logic [2:0] row, input logic [2:0] column);
     logic [3:0] row_base;
     case (row)
@@ -86,7 +86,7 @@ module ldl_solver (
     return term_base + {2'b00, second};
   endfunction
 
-  // Q16.24 to Q8.16 with saturation
+  // Q16.24 to Q8.16
   function automatic logic [23:0] saturate_param(input logic signed [39:0] value);
     logic signed [31:0] shifted;
     shifted = 32'(value >>> 8);
@@ -104,10 +104,10 @@ module ldl_solver (
 
   state_t             state;
   state_t             resume;
-  logic [2:0]         column;
   logic [2:0]         row;
+  logic [2:0]         column;
   logic [2:0]         step;
-  logic [5:0]         count;
+  logic [4:0]         count;
 
   logic [4:0]         shift_amount;
   logic [31:0]        lambda_shifted;
@@ -116,14 +116,19 @@ module ldl_solver (
   logic [15:0]        residual_pending;
   logic               singular_hit;
 
+  // The factorization runs row by row, so only the current row of E = L*D
+  // is kept. Every running sum still takes its products in the order of the
+  // column-by-column algorithm, which the saturation makes binding.
   logic signed [39:0] pivot_sum;
-  logic [5:0]         pivot_length;
-  logic signed [39:0] scaled_factor [15];
+  logic signed [39:0] row_scaled [5];
   logic signed [31:0] lower_factor [15];
   logic signed [39:0] solution [6];
   logic [32:0]        reciprocal [6];
   logic [5:0]         reciprocal_shift [6];
 
+  logic               divider_busy;
+  logic [2:0]         divider_column;
+  logic [5:0]         divider_count;
   logic [31:0]        divisor;
   logic [32:0]        remainder;
   logic [31:0]        quotient;
@@ -132,9 +137,11 @@ module ldl_solver (
   // Issue decode
   // ==========================================================================
 
+  logic               issue_slot_valid;
+  logic               issue_stall;
   logic               issue;
   logic               x_from_solution;
-  logic [3:0]         x_slot;
+  logic [2:0]         x_slot;
   logic               y_from_reciprocal;
   logic [3:0]         y_slot;
   target_kind_t       issue_target;
@@ -142,104 +149,103 @@ module ldl_solver (
   logic               issue_subtract;
 
   always_comb begin
-    issue             = 1'b0;
+    issue_slot_valid  = 1'b0;
+    issue_stall       = 1'b0;
     x_from_solution   = 1'b0;
-    x_slot            = 4'd0;
+    x_slot            = 3'd0;
     y_from_reciprocal = 1'b0;
     y_slot            = 4'd0;
-    issue_target      = TARGET_SCALED;
+    issue_target      = TARGET_ROW;
     issue_slot        = 4'd0;
     issue_subtract    = 1'b1;
     case (state)
-      FACTOR: begin
-        issue        = 1'b1;
-        x_slot       = lower_slot(row, step);
-        y_slot       = lower_slot(column, step);
-        issue_target = (row == column) ? TARGET_PIVOT : TARGET_SCALED;
-        issue_slot   = lower_slot(row, column);
+      ROW_SUM: begin
+        issue_slot_valid = 1'b1;
+        x_slot           = step;
+        y_slot           = lower_slot(column, step);
+        issue_slot       = {1'b0, column};
       end
-      SCALE_COLUMN: begin
-        issue             = 1'b1;
-        x_slot            = lower_slot(row, column);
+      ROW_FACTOR: begin
+        issue_slot_valid  = 1'b1;
+        issue_stall       = divider_busy && (divider_column == column);
+        x_slot            = column;
         y_from_reciprocal = 1'b1;
         y_slot            = {1'b0, column};
         issue_target      = TARGET_FACTOR;
         issue_slot        = lower_slot(row, column);
         issue_subtract    = 1'b0;
       end
+      PIVOT_SUM: begin
+        issue_slot_valid = 1'b1;
+        x_slot           = step;
+        y_slot           = lower_slot(row, step);
+        issue_target     = TARGET_PIVOT;
+      end
       FORWARD: begin
-        issue           = 1'b1;
-        x_from_solution = 1'b1;
-        x_slot          = {1'b0, step};
-        y_slot          = lower_slot(row, step);
-        issue_target    = TARGET_RHS;
-        issue_slot      = {1'b0, row};
+        issue_slot_valid = 1'b1;
+        x_from_solution  = 1'b1;
+        x_slot           = step;
+        y_slot           = lower_slot(row, step);
+        issue_target     = TARGET_SOLUTION;
+        issue_slot       = {1'b0, row};
       end
       SCALE: begin
-        issue             = 1'b1;
+        issue_slot_valid  = 1'b1;
+        issue_stall       = divider_busy;
         x_from_solution   = 1'b1;
-        x_slot            = {1'b0, row};
+        x_slot            = row;
         y_from_reciprocal = 1'b1;
         y_slot            = {1'b0, row};
-        issue_target      = TARGET_RHS;
+        issue_target      = TARGET_SOLUTION;
         issue_slot        = {1'b0, row};
         issue_subtract    = 1'b0;
       end
       BACKWARD: begin
-        issue           = 1'b1;
-        x_from_solution = 1'b1;
-        x_slot          = {1'b0, step};
-        y_slot          = lower_slot(step, row);
-        issue_target    = TARGET_RHS;
-        issue_slot      = {1'b0, row};
+        issue_slot_valid = 1'b1;
+        x_from_solution  = 1'b1;
+        x_slot           = step;
+        y_slot           = lower_slot(step, row);
+        issue_target     = TARGET_SOLUTION;
+        issue_slot       = {1'b0, row};
       end
       default: begin
-        issue = 1'b0;
+        issue_slot_valid = 1'b0;
       end
     endcase
   end
 
-  // ==========================================================================
-  // Accumulator read pipeline
-  // ==========================================================================
+  assign issue = issue_slot_valid && !issue_stall;
 
-  logic               read_request;
-  load_kind_t         request_kind;
-  logic [3:0]         request_slot;
-  logic               read_data;
-  load_kind_t         data_kind;
-  logic [3:0]         data_slot;
-  logic               raw_valid;
-  load_kind_t         raw_kind;
-  logic [3:0]         raw_slot;
-  logic [47:0]        raw_word;
+  // ==========================================================================
+  // Accumulator reads
+  // ==========================================================================
 
   logic               read_next;
   load_kind_t         read_next_kind;
-  logic [3:0]         read_next_slot;
+  logic [2:0]         read_next_slot;
   logic [4:0]         read_next_index;
 
   always_comb begin
     read_next       = 1'b0;
     read_next_kind  = LOAD_MASK;
-    read_next_slot  = 4'd0;
+    read_next_slot  = 3'd0;
     read_next_index = 5'd0;
     case (state)
       EXPONENT: begin
         read_next       = 1'b1;
-        read_next_kind  = (count == 6'd27) ? LOAD_RESIDUAL : LOAD_MASK;
-        read_next_index = count[4:0];
+        read_next_kind  = (count == 5'd27) ? LOAD_RESIDUAL : LOAD_MASK;
+        read_next_index = count;
       end
-      LOAD_COLUMN: begin
+      LOAD_ROW: begin
         read_next       = 1'b1;
-        read_next_kind  = (row == column) ? LOAD_PIVOT : LOAD_SCALED;
-        read_next_slot  = lower_slot(row, column);
+        read_next_kind  = (column == row) ? LOAD_PIVOT : LOAD_ROW_WORD;
+        read_next_slot  = column;
         read_next_index = term_number(column, row);
       end
       LOAD_RHS: begin
         read_next       = 1'b1;
         read_next_kind  = LOAD_RHS_WORD;
-        read_next_slot  = {1'b0, row};
+        read_next_slot  = row;
         read_next_index = term_number(row, 3'd6);
       end
       default: begin
@@ -248,52 +254,43 @@ module ldl_solver (
     endcase
   end
 
-  // request, data and raw stages
+  // request and data stages
+  load_kind_t         request_kind;
+  logic [2:0]         request_slot;
+  logic               read_data;
+  load_kind_t         data_kind;
+  logic [2:0]         data_slot;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_rd_en    <= 1'b0;
       acc_rd_index <= 5'd0;
-      read_request <= 1'b0;
       request_kind <= LOAD_MASK;
-      request_slot <= 4'd0;
+      request_slot <= 3'd0;
       read_data    <= 1'b0;
       data_kind    <= LOAD_MASK;
-      data_slot    <= 4'd0;
-      raw_valid    <= 1'b0;
-      raw_kind     <= LOAD_MASK;
-      raw_slot     <= 4'd0;
-      raw_word     <= 48'd0;
+      data_slot    <= 3'd0;
     end else begin
       acc_rd_en    <= read_next;
-      read_request <= read_next;
-      if (read_next) begin
-        acc_rd_index <= read_next_index;
-        request_kind <= read_next_kind;
-        request_slot <= read_next_slot;
-      end
+      acc_rd_index <= read_next_index;
+      request_kind <= read_next_kind;
+      request_slot <= read_next_slot;
 
-      read_data <= read_request;
+      read_data <= acc_rd_en;
       data_kind <= request_kind;
       data_slot <= request_slot;
-
-      raw_valid <= read_data;
-      raw_kind  <= data_kind;
-      raw_slot  <= data_slot;
-      if (read_data) begin
-        raw_word <= acc_rd_data;
-      end
     end
   end
 
   // solver word
-  logic signed [39:0] raw_shifted;
+  logic signed [39:0] data_shifted;
   logic signed [39:0] load_value;
-  logic [16:0]        raw_magnitude;
+  logic [16:0]        data_magnitude;
   logic [4:0]         mask_exponent;
 
-  assign raw_shifted   = 40'($signed(raw_word) >>> shift_amount);
-  assign load_value    = raw_shifted + ((raw_kind == LOAD_PIVOT) ? $signed({8'd0, lambda_shifted}) : 40'sd0);
-  assign raw_magnitude = raw_word[46:30] ^ {17{raw_word[47]}};
+  assign data_shifted   = 40'($signed(acc_rd_data) >>> shift_amount);
+  assign load_value     = data_shifted + ((data_kind == LOAD_PIVOT) ? $signed({8'd0, lambda_shifted}) : 40'sd0);
+  assign data_magnitude = acc_rd_data[46:30] ^ {17{acc_rd_data[47]}};
 
   always_comb begin
     mask_exponent = 5'd0;
@@ -312,7 +309,7 @@ module ldl_solver (
   logic signed [33:0] y_read;
   logic [5:0]         shift_read;
 
-  assign x_read     = x_from_solution ? solution[x_slot[2:0]] : scaled_factor[x_slot];
+  assign x_read     = x_from_solution ? solution[x_slot] : row_scaled[x_slot];
   assign y_read     = y_from_reciprocal ? $signed({1'b0, reciprocal[y_slot[2:0]]}) : 34'(lower_factor[y_slot]);
   assign shift_read = y_from_reciprocal ? reciprocal_shift[y_slot[2:0]] : 6'd24;
 
@@ -325,22 +322,14 @@ module ldl_solver (
   logic [3:0]         operand_slot;
   logic               operand_subtract;
 
-  // slice stage
-  logic               slice_valid;
-  logic signed [49:0] slice_product [4];
-  logic [5:0]         slice_shift;
-  target_kind_t       slice_target;
-  logic [3:0]         slice_slot;
-  logic               slice_subtract;
-
-  // pair stage
-  logic               pair_valid;
-  logic signed [59:0] pair_low;
-  logic signed [56:0] pair_high;
-  logic [5:0]         pair_shift;
-  target_kind_t       pair_target;
-  logic [3:0]         pair_slot;
-  logic               pair_subtract;
+  // half stage
+  logic               half_valid;
+  logic signed [57:0] half_low;
+  logic signed [57:0] half_high;
+  logic [5:0]         half_shift;
+  target_kind_t       half_target;
+  logic [3:0]         half_slot;
+  logic               half_subtract;
 
   // product stage
   logic               product_valid;
@@ -350,25 +339,20 @@ module ldl_solver (
   logic [3:0]         product_slot;
   logic               product_subtract;
 
-  // shift stage
+  // term stage
   logic               term_valid;
   logic signed [41:0] term_value;
-  logic signed [39:0] term_base;
-  logic               term_bypass;
   target_kind_t       term_target;
   logic [3:0]         term_slot;
   logic               term_subtract;
 
-  logic signed [39:0] last_result;
+  // The y operand is cut into an unsigned low half and a signed high half,
+  // so that each half product is a 40 x 18 multiply of one stage.
+  logic signed [57:0] half_low_next;
+  logic signed [57:0] half_high_next;
 
-  // The y operand is cut into three unsigned 9-bit slices and a signed 7-bit
-  // top slice, so that each slice product is a 40 x 10 multiply of one stage.
-  logic signed [49:0] slice_next [4];
-
-  assign slice_next[0] = x_operand * $signed({1'b0, y_operand[8:0]});
-  assign slice_next[1] = x_operand * $signed({1'b0, y_operand[17:9]});
-  assign slice_next[2] = x_operand * $signed({1'b0, y_operand[26:18]});
-  assign slice_next[3] = x_operand * $signed(y_operand[33:27]);
+  assign half_low_next  = x_operand * $signed({1'b0, y_operand[16:0]});
+  assign half_high_next = x_operand * $signed(y_operand[33:17]);
 
   // post-shift and clamp to 42 bits, which saturates alike in the sums below
   logic signed [73:0] product_shifted;
@@ -379,55 +363,31 @@ module ldl_solver (
   assign product_overflow = (product_shifted[73:41] != {33{product_shifted[73]}});
   assign product_clamped  = product_overflow ? {product_shifted[73], {41{~product_shifted[73]}}} : product_shifted[41:0];
 
-  // target read one stage early; the write of the stage ahead is bypassed
-  logic signed [39:0] target_read;
-  logic               target_hazard;
-
-  always_comb begin
-    case (product_target)
-      TARGET_PIVOT: target_read = pivot_sum;
-      TARGET_RHS:   target_read = solution[product_slot[2:0]];
-      default:      target_read = scaled_factor[product_slot];
-    endcase
-  end
-
-  assign target_hazard = term_valid && (term_target == product_target) && (term_slot == product_slot);
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_valid    <= 1'b0;
       x_operand        <= 40'sd0;
       y_operand        <= 34'sd0;
       operand_shift    <= 6'd0;
-      operand_target   <= TARGET_SCALED;
+      operand_target   <= TARGET_ROW;
       operand_slot     <= 4'd0;
       operand_subtract <= 1'b0;
-      slice_valid      <= 1'b0;
-      for (int index = 0; index < 4; index++) begin
-        slice_product[index] <= 50'sd0;
-      end
-      slice_shift      <= 6'd0;
-      slice_target     <= TARGET_SCALED;
-      slice_slot       <= 4'd0;
-      slice_subtract   <= 1'b0;
-      pair_valid       <= 1'b0;
-      pair_low         <= 60'sd0;
-      pair_high        <= 57'sd0;
-      pair_shift       <= 6'd0;
-      pair_target      <= TARGET_SCALED;
-      pair_slot        <= 4'd0;
-      pair_subtract    <= 1'b0;
+      half_valid       <= 1'b0;
+      half_low         <= 58'sd0;
+      half_high        <= 58'sd0;
+      half_shift       <= 6'd0;
+      half_target      <= TARGET_ROW;
+      half_slot        <= 4'd0;
+      half_subtract    <= 1'b0;
       product_valid    <= 1'b0;
       product          <= 74'sd0;
       product_shift    <= 6'd0;
-      product_target   <= TARGET_SCALED;
+      product_target   <= TARGET_ROW;
       product_slot     <= 4'd0;
       product_subtract <= 1'b0;
       term_valid       <= 1'b0;
       term_value       <= 42'sd0;
-      term_base        <= 40'sd0;
-      term_bypass      <= 1'b0;
-      term_target      <= TARGET_SCALED;
+      term_target      <= TARGET_ROW;
       term_slot        <= 4'd0;
       term_subtract    <= 1'b0;
     end else begin
@@ -440,38 +400,26 @@ module ldl_solver (
       operand_slot     <= issue_slot;
       operand_subtract <= issue_subtract;
 
-      // slice products
-      slice_valid    <= operand_valid;
-      for (int index = 0; index < 4; index++) begin
-        slice_product[index] <= slice_next[index];
-      end
-      slice_shift    <= operand_shift;
-      slice_target   <= operand_target;
-      slice_slot     <= operand_slot;
-      slice_subtract <= operand_subtract;
-
-      // pair sums
-      pair_valid    <= slice_valid;
-      pair_low      <= 60'(slice_product[0]) + (60'(slice_product[1]) <<< 9);
-      pair_high     <= 57'(slice_product[2]) + (57'(slice_product[3]) <<< 9);
-      pair_shift    <= slice_shift;
-      pair_target   <= slice_target;
-      pair_slot     <= slice_slot;
-      pair_subtract <= slice_subtract;
+      // half products
+      half_valid    <= operand_valid;
+      half_low      <= half_low_next;
+      half_high     <= half_high_next;
+      half_shift    <= operand_shift;
+      half_target   <= operand_target;
+      half_slot     <= operand_slot;
+      half_subtract <= operand_subtract;
 
       // full product
-      product_valid    <= pair_valid;
-      product          <= 74'(pair_low) + (74'(pair_high) <<< 18);
-      product_shift    <= pair_shift;
-      product_target   <= pair_target;
-      product_slot     <= pair_slot;
-      product_subtract <= pair_subtract;
+      product_valid    <= half_valid;
+      product          <= 74'(half_low) + (74'(half_high) <<< 17);
+      product_shift    <= half_shift;
+      product_target   <= half_target;
+      product_slot     <= half_slot;
+      product_subtract <= half_subtract;
 
-      // shifted term and target value
+      // shifted and clamped term
       term_valid    <= product_valid;
       term_value    <= product_clamped;
-      term_base     <= target_read;
-      term_bypass   <= target_hazard;
       term_target   <= product_target;
       term_slot     <= product_slot;
       term_subtract <= product_subtract;
@@ -487,8 +435,15 @@ module ldl_solver (
   logic signed [39:0] result_wide;
   logic signed [31:0] result_narrow;
 
-  assign running_base = term_bypass ? last_result : term_base;
-  assign running_sum  = term_subtract ? (43'(running_base) - 43'(term_value)) : 43'(term_value);
+  always_comb begin
+    case (term_target)
+      TARGET_PIVOT:    running_base = pivot_sum;
+      TARGET_SOLUTION: running_base = solution[term_slot[2:0]];
+      default:         running_base = row_scaled[term_slot[2:0]];
+    endcase
+  end
+
+  assign running_sum = term_subtract ? (43'(running_base) - 43'(term_value)) : 43'(term_value);
 
   always_comb begin
     if (running_sum > 43'sh7F_FFFF_FFFF) begin
@@ -511,48 +466,49 @@ module ldl_solver (
   end
 
   logic write_pivot;
-  logic write_scaled;
+  logic write_row;
   logic write_factor;
-  logic write_rhs;
-  logic load_write;
+  logic write_solution;
+  logic load_pivot;
+  logic load_row;
+  logic load_solution;
 
-  assign write_pivot  = term_valid && (term_target == TARGET_PIVOT);
-  assign write_scaled = term_valid && (term_target == TARGET_SCALED);
-  assign write_factor = term_valid && (term_target == TARGET_FACTOR);
-  assign write_rhs    = term_valid && (term_target == TARGET_RHS);
-  assign load_write   = raw_valid;
+  assign write_pivot    = term_valid && (term_target == TARGET_PIVOT);
+  assign write_row      = term_valid && (term_target == TARGET_ROW);
+  assign write_factor   = term_valid && (term_target == TARGET_FACTOR);
+  assign write_solution = term_valid && (term_target == TARGET_SOLUTION);
+  assign load_pivot     = read_data && (data_kind == LOAD_PIVOT);
+  assign load_row       = read_data && (data_kind == LOAD_ROW_WORD);
+  assign load_solution  = read_data && (data_kind == LOAD_RHS_WORD);
 
   // Loads and write-backs never meet on one word, because the sequencer
   // drains the pipeline before it issues products into a loaded word.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_result <= 40'sd0;
-      pivot_sum   <= 40'sd0;
+      pivot_sum <= 40'sd0;
+      for (int index = 0; index < 5; index++) begin
+        row_scaled[index] <= 40'sd0;
+      end
       for (int index = 0; index < 15; index++) begin
-        scaled_factor[index] <= 40'sd0;
-        lower_factor[index]  <= 32'sd0;
+        lower_factor[index] <= 32'sd0;
       end
       for (int index = 0; index < 6; index++) begin
         solution[index] <= 40'sd0;
       end
     end else begin
-      if (term_valid) begin
-        last_result <= result_wide;
-      end
-
-      // pivot sum
-      if (load_write && raw_kind == LOAD_PIVOT) begin
+      // pivot sum D
+      if (load_pivot) begin
         pivot_sum <= load_value;
       end else if (write_pivot) begin
         pivot_sum <= result_wide;
       end
 
-      // scaled factors E
-      if (load_write && raw_kind == LOAD_SCALED) begin
-        scaled_factor[raw_slot] <= load_value;
+      // current row of E
+      if (load_row) begin
+        row_scaled[data_slot] <= load_value;
       end
-      if (write_scaled) begin
-        scaled_factor[term_slot] <= result_wide;
+      if (write_row) begin
+        row_scaled[term_slot[2:0]] <= result_wide;
       end
 
       // factors L
@@ -561,10 +517,10 @@ module ldl_solver (
       end
 
       // right-hand side, then solution
-      if (load_write && raw_kind == LOAD_RHS_WORD) begin
-        solution[raw_slot[2:0]] <= load_value;
+      if (load_solution) begin
+        solution[data_slot] <= load_value;
       end
-      if (write_rhs) begin
+      if (write_solution) begin
         solution[term_slot[2:0]] <= result_wide;
       end
     end
@@ -575,11 +531,12 @@ module ldl_solver (
   // ==========================================================================
 
   logic [5:0]  pivot_length_next;
+  logic [5:0]  pivot_length;
   logic [31:0] pivot_normalized;
+  logic        pivot_low;
   logic [33:0] trial_difference;
   logic        quotient_bit;
   logic [32:0] remainder_kept;
-  logic        pivot_low;
 
   always_comb begin
     pivot_length_next = 6'd0;
@@ -596,23 +553,60 @@ module ldl_solver (
   assign quotient_bit     = ~trial_difference[33];
   assign remainder_kept   = quotient_bit ? trial_difference[32:0] : remainder;
 
+  // one quotient bit a cycle, 33 bits of floor(2^63 / M), beside the sequencer
+  logic divider_start;
+  logic divider_abort;
+
+  assign divider_start = (state == NORMALIZE);
+  assign divider_abort = (state == FINISH);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      divider_busy   <= 1'b0;
+      divider_column <= 3'd0;
+      divider_count  <= 6'd0;
+      divisor        <= 32'd0;
+      remainder      <= 33'd0;
+      quotient       <= 32'd0;
+      for (int index = 0; index < 6; index++) begin
+        reciprocal[index] <= 33'd0;
+      end
+    end else if (divider_start) begin
+      divider_busy   <= 1'b1;
+      divider_column <= row;
+      divider_count  <= 6'd0;
+      divisor        <= pivot_normalized;
+      remainder      <= 33'h0_8000_0000;
+    end else if (divider_abort) begin
+      divider_busy <= 1'b0;
+    end else if (divider_busy) begin
+      divider_count <= divider_count + 6'd1;
+      remainder     <= remainder_kept << 1;
+      quotient      <= {quotient[30:0], quotient_bit};
+      if (divider_count == 6'd32) begin
+        divider_busy               <= 1'b0;
+        reciprocal[divider_column] <= {quotient, quotient_bit};
+      end
+    end
+  end
+
   // ==========================================================================
   // Sequencer
   // ==========================================================================
 
   logic pipeline_empty;
 
-  assign pipeline_empty = ~(operand_valid | slice_valid | pair_valid | product_valid | term_valid |
-                            read_request | read_data | raw_valid);
+  assign pipeline_empty = ~(operand_valid | half_valid | product_valid | term_valid |
+                            acc_rd_en | read_data);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state            <= IDLE;
       resume           <= IDLE;
-      column           <= 3'd0;
       row              <= 3'd0;
+      column           <= 3'd0;
       step             <= 3'd0;
-      count            <= 6'd0;
+      count            <= 5'd0;
       shift_amount     <= 5'd0;
       lambda_shifted   <= 32'd0;
       floor_shifted    <= 32'd0;
@@ -620,11 +614,7 @@ module ldl_solver (
       residual_pending <= 16'd0;
       singular_hit     <= 1'b0;
       pivot_length     <= 6'd0;
-      divisor          <= 32'd0;
-      remainder        <= 33'd0;
-      quotient         <= 32'd0;
       for (int index = 0; index < 6; index++) begin
-        reciprocal[index]       <= 33'd0;
         reciprocal_shift[index] <= 6'd0;
       end
       exponent_valid   <= 1'b0;
@@ -637,19 +627,19 @@ module ldl_solver (
       exponent_valid <= 1'b0;
       done           <= 1'b0;
 
-      // exponent and residual from the raw words
-      if (raw_valid && raw_kind == LOAD_MASK) begin
-        magnitude_mask <= magnitude_mask | raw_magnitude;
+      // exponent and residual from the read data
+      if (read_data && data_kind == LOAD_MASK) begin
+        magnitude_mask <= magnitude_mask | data_magnitude;
       end
-      if (raw_valid && raw_kind == LOAD_RESIDUAL) begin
-        residual_pending <= (raw_word[47:27] != 21'd0) ? 16'hFFFF : raw_word[26:11];
+      if (read_data && data_kind == LOAD_RESIDUAL) begin
+        residual_pending <= (acc_rd_data[47:27] != 21'd0) ? 16'hFFFF : acc_rd_data[26:11];
       end
 
       case (state)
         IDLE: begin
           if (start) begin
             state          <= EXPONENT;
-            count          <= 6'd0;
+            count          <= 5'd0;
             magnitude_mask <= 17'd0;
             singular_hit   <= 1'b0;
             singular       <= 1'b0;
@@ -657,8 +647,8 @@ module ldl_solver (
         end
 
         EXPONENT: begin
-          count <= count + 6'd1;
-          if (count == 6'd27) begin
+          count <= count + 5'd1;
+          if (count == 5'd27) begin
             state  <= WAIT;
             resume <= EXPONENT_END;
           end
@@ -670,30 +660,50 @@ module ldl_solver (
           exponent_valid <= 1'b1;
           lambda_shifted <= lambda >> mask_exponent;
           floor_shifted  <= pivot_floor >> mask_exponent;
-          column         <= 3'd0;
           row            <= 3'd0;
-          state          <= LOAD_COLUMN;
+          column         <= 3'd0;
+          state          <= LOAD_ROW;
         end
 
-        LOAD_COLUMN: begin
-          row <= row + 3'd1;
-          if (row == 3'd5) begin
-            row    <= column;
-            step   <= 3'd0;
+        // A(row, 0..row-1) into E, A(row, row) + lambda' into D
+        LOAD_ROW: begin
+          column <= column + 3'd1;
+          if (column == row) begin
+            column <= 3'd0;
             state  <= WAIT;
-            resume <= (column == 3'd0) ? PIVOT : FACTOR;
+            resume <= (row == 3'd0) ? PIVOT : ROW_FACTOR;
           end
         end
 
-        FACTOR: begin
+        // E(row, column) -= E(row, step) * L(column, step)
+        ROW_SUM: begin
           step <= step + 3'd1;
           if (step == column - 3'd1) begin
+            state  <= WAIT;
+            resume <= ROW_FACTOR;
+          end
+        end
+
+        // L(row, column) = E(row, column) * r(column), then the next E sum
+        ROW_FACTOR: begin
+          if (!issue_stall) begin
             step <= 3'd0;
-            row  <= row + 3'd1;
-            if (row == 3'd5) begin
+            if (column == row - 3'd1) begin
               state  <= WAIT;
-              resume <= PIVOT;
+              resume <= PIVOT_SUM;
+            end else begin
+              column <= column + 3'd1;
+              state  <= ROW_SUM;
             end
+          end
+        end
+
+        // D -= E(row, step) * L(row, step)
+        PIVOT_SUM: begin
+          step <= step + 3'd1;
+          if (step == row - 3'd1) begin
+            state  <= WAIT;
+            resume <= PIVOT;
           end
         end
 
@@ -708,31 +718,14 @@ module ldl_solver (
         end
 
         NORMALIZE: begin
-          divisor                  <= pivot_normalized;
-          remainder                <= 33'h0_8000_0000;
-          count                    <= 6'd0;
-          reciprocal_shift[column] <= pivot_length + 6'd7;
-          state                    <= DIVIDE;
-        end
-
-        // one quotient bit a cycle, 33 bits of floor(2^63 / M)
-        DIVIDE: begin
-          count     <= count + 6'd1;
-          remainder <= remainder_kept << 1;
-          quotient  <= {quotient[30:0], quotient_bit};
-          if (count == 6'd32) begin
-            reciprocal[column] <= {quotient, quotient_bit};
-            row                <= (column == 3'd5) ? 3'd0 : column + 3'd1;
-            state              <= (column == 3'd5) ? LOAD_RHS : SCALE_COLUMN;
-          end
-        end
-
-        SCALE_COLUMN: begin
-          row <= row + 3'd1;
+          reciprocal_shift[row] <= pivot_length + 6'd7;
+          column                <= 3'd0;
           if (row == 3'd5) begin
-            column <= column + 3'd1;
-            row    <= column + 3'd1;
-            state  <= LOAD_COLUMN;
+            row   <= 3'd0;
+            state <= LOAD_RHS;
+          end else begin
+            row   <= row + 3'd1;
+            state <= LOAD_ROW;
           end
         end
 
@@ -746,6 +739,7 @@ module ldl_solver (
           end
         end
 
+        // y(row) -= y(step) * L(row, step)
         FORWARD: begin
           step <= step + 3'd1;
           if (step == row - 3'd1) begin
@@ -760,16 +754,20 @@ module ldl_solver (
           end
         end
 
+        // x(row) = y(row) * r(row)
         SCALE: begin
-          row <= row + 3'd1;
-          if (row == 3'd5) begin
-            row    <= 3'd4;
-            step   <= 3'd5;
-            state  <= WAIT;
-            resume <= BACKWARD;
+          if (!issue_stall) begin
+            row <= row + 3'd1;
+            if (row == 3'd5) begin
+              row    <= 3'd4;
+              step   <= 3'd5;
+              state  <= WAIT;
+              resume <= BACKWARD;
+            end
           end
         end
 
+        // x(row) -= x(step) * L(step, row)
         BACKWARD: begin
           step <= step + 3'd1;
           if (step == 3'd5) begin
