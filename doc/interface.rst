@@ -134,6 +134,9 @@ word addresses are accepted. Any other size, an address not in the register
 map, and the cases of section 2.5 end with a two-cycle ERROR response
 (``hreadyout`` low with ``hresp`` high, then both high) and no effect.
 
+A write to a read-only register is answered OKAY and has no effect, at any
+time. ``hrdata`` is defined only in the last cycle of an OKAY read.
+
 The ``ID`` register lies in the AHB domain and is answered with no wait state.
 Every other register lies in the core domain and is reached over the bridge of
 section 4, with ``hreadyout`` low until the core domain answers.
@@ -219,8 +222,10 @@ are low from the assertion until the release. After the release the block
 clears histogram bank 0 (512 cycles) and raises ``tpl_ready`` in ``IDLE``.
 
 The AHB half sees the core reset through a reset synchronizer on ``ahb_clk``
-that asserts at once and releases two ``ahb_clk`` edges after the core half
-leaves reset. While it is asserted, every access to a core register ends with
+followed by a two-flop synchronizer. It acts on the assertion within three
+``ahb_clk`` edges and on the release four ``ahb_clk`` edges after the core half
+leaves reset. An access that starts between the assertion and the moment the
+AHB half acts on it waits and then ends with ERROR. While it is asserted, every access to a core register ends with
 ERROR and no effect. A pending access ends with ERROR, unless its acknowledge
 has already been seen, in which case it completes with its data.
 
@@ -231,7 +236,9 @@ has already been seen, in which case it completes with its data.
 ``ahb_clk``, as AHB requires. It resets the AHB half directly, with no release
 synchronizer, so that a transfer whose address phase ends at the first
 ``ahb_clk`` edge after the release is taken. It must stay low for at least two
-``ahb_clk`` periods.
+``ahb_clk`` periods, and for at least four ``core_clk`` periods less two
+``ahb_clk`` periods, so that a late acknowledge of an interrupted access is
+never taken for the next one. At the nominal clocks the first bound governs.
 
 An AHB reset alone clears the AHB half of the bridge and leaves every core
 register as it is. While ``ahb_rst_n`` is low, ``hreadyout`` is high and
