@@ -282,8 +282,9 @@ State         Activity
 ============  ==================================================================
 
 An iteration runs from the cycle in which its first sample is accepted to the
-cycle in which its update is accepted. ``STATUS.busy`` is set over exactly that
-span.
+cycle in which its update is accepted. ``STATUS.busy`` rises in the cycle after
+the edge that accepts the first sample and falls at the edge that accepts the
+update. The accumulator read port passes to the solver on the same signal.
 
 5.2 Iteration budget
 --------------------
@@ -297,11 +298,11 @@ Phase                                          Cycles
 Pass 1, 2,048 samples and drain                2,056
 Median scan, two bins a cycle, and scale       264
 Reciprocal of the scale                        40
-Pass 2, 2,048 x 6 and pipeline                 12,304
+Pass 2, 2,048 x 6 and pipeline                 12,309
 Exponent pass over the accumulators            28
 Solve                                          600
 Update handshake                               1
-Total, against the limit of 15,500             15,293
+Total, against the limit of 15,500             15,298
 =============================================  ======
 
 The testbench prints ``FIGURE iteration_cycles N`` for the longest iteration of
