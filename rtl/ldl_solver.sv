@@ -137,7 +137,7 @@ module ldl_solver (
   // Issue decode
   // ==========================================================================
 
-  logic               issue_slot_valid;
+  logic               issue_due;
   logic               issue_stall;
   logic               issue;
   logic               x_from_solution;
@@ -149,7 +149,7 @@ module ldl_solver (
   logic               issue_subtract;
 
   always_comb begin
-    issue_slot_valid  = 1'b0;
+    issue_due         = 1'b0;
     issue_stall       = 1'b0;
     x_from_solution   = 1'b0;
     x_slot            = 3'd0;
@@ -160,13 +160,13 @@ module ldl_solver (
     issue_subtract    = 1'b1;
     case (state)
       ROW_SUM: begin
-        issue_slot_valid = 1'b1;
-        x_slot           = step;
-        y_slot           = lower_slot(column, step);
-        issue_slot       = {1'b0, column};
+        issue_due  = 1'b1;
+        x_slot     = step;
+        y_slot     = lower_slot(column, step);
+        issue_slot = {1'b0, column};
       end
       ROW_FACTOR: begin
-        issue_slot_valid  = 1'b1;
+        issue_due         = 1'b1;
         issue_stall       = divider_busy && (divider_column == column);
         x_slot            = column;
         y_from_reciprocal = 1'b1;
@@ -176,21 +176,21 @@ module ldl_solver (
         issue_subtract    = 1'b0;
       end
       PIVOT_SUM: begin
-        issue_slot_valid = 1'b1;
-        x_slot           = step;
-        y_slot           = lower_slot(row, step);
-        issue_target     = TARGET_PIVOT;
+        issue_due    = 1'b1;
+        x_slot       = step;
+        y_slot       = lower_slot(row, step);
+        issue_target = TARGET_PIVOT;
       end
       FORWARD: begin
-        issue_slot_valid = 1'b1;
-        x_from_solution  = 1'b1;
-        x_slot           = step;
-        y_slot           = lower_slot(row, step);
-        issue_target     = TARGET_SOLUTION;
-        issue_slot       = {1'b0, row};
+        issue_due       = 1'b1;
+        x_from_solution = 1'b1;
+        x_slot          = step;
+        y_slot          = lower_slot(row, step);
+        issue_target    = TARGET_SOLUTION;
+        issue_slot      = {1'b0, row};
       end
       SCALE: begin
-        issue_slot_valid  = 1'b1;
+        issue_due         = 1'b1;
         issue_stall       = divider_busy;
         x_from_solution   = 1'b1;
         x_slot            = row;
@@ -201,20 +201,20 @@ module ldl_solver (
         issue_subtract    = 1'b0;
       end
       BACKWARD: begin
-        issue_slot_valid = 1'b1;
-        x_from_solution  = 1'b1;
-        x_slot           = step;
-        y_slot           = lower_slot(step, row);
-        issue_target     = TARGET_SOLUTION;
-        issue_slot       = {1'b0, row};
+        issue_due       = 1'b1;
+        x_from_solution = 1'b1;
+        x_slot          = step;
+        y_slot          = lower_slot(step, row);
+        issue_target    = TARGET_SOLUTION;
+        issue_slot      = {1'b0, row};
       end
       default: begin
-        issue_slot_valid = 1'b0;
+        issue_due = 1'b0;
       end
     endcase
   end
 
-  assign issue = issue_slot_valid && !issue_stall;
+  assign issue = issue_due && !issue_stall;
 
   // ==========================================================================
   // Accumulator reads
@@ -617,12 +617,12 @@ module ldl_solver (
       for (int index = 0; index < 6; index++) begin
         reciprocal_shift[index] <= 6'd0;
       end
-      exponent_valid   <= 1'b0;
-      exponent         <= 5'd0;
-      done             <= 1'b0;
-      param            <= 144'd0;
-      residual         <= 16'd0;
-      singular         <= 1'b0;
+      exponent_valid <= 1'b0;
+      exponent       <= 5'd0;
+      done           <= 1'b0;
+      param          <= 144'd0;
+      residual       <= 16'd0;
+      singular       <= 1'b0;
     end else begin
       exponent_valid <= 1'b0;
       done           <= 1'b0;
