@@ -254,11 +254,14 @@ until software clears it. ``upd_scale`` and ``upd_residual`` are sent as
 usual.
 
 **Residual.** ``upd_residual = min(acc[27] >> 11, 65535)``, the weighted mean
-squared error of the 2,048 pixels.
+squared error of the 2,048 pixels. Term 27 is never negative, since
+``wv[6]`` has the sign of ``e``. The word is read as unsigned, so a set bit 47
+would saturate to 65,535.
 
 The solve takes at most 600 cycles after the 28-cycle exponent pass. The
-exact order of the multiplications inside one running sum is the order given
-above, because each step saturates.
+order of the products inside one running sum is binding, because each step
+saturates. The order between running sums is free, so the solver may factor
+row by row with identical results.
 
 5 Sequencing
 ============
