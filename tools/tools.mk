@@ -1,0 +1,26 @@
+# ============================================================================
+# tools.mk : commands of the synthesis, layout and proof tools
+# ============================================================================
+
+THREADS       ?= 4
+
+SYNTH_RUN      = gatesyn --run-record $(1).record tools/synth.tcl
+LAYOUT_RUN     = laypnr -threads $(THREADS) -no_splash -exit
+EQUIV_REF      = gatesyn ref --threads $(THREADS) --top aligner \
+                   --lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                   $(foreach m,$(MACROS),--lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib) \
+                   --remove-port scan_out
+KIT_LIBS       = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                 $(foreach m,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+
+# $(1) real folder of the check, $(2) netlist, $(3) synthesis stages
+define EQUIV_STEPS
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(EQUIV_REF) -o $(1)/in/ref.v $(RTL)
+	$(PYTHON) scripts/drop_port.py scan_out $(2) > $(1)/in/net.v
+	cp -r $(3) $(1)/in/stages
+	sed "s|LIBERTY_FILES|$(foreach l,$(KIT_LIBS),'$(l)',)|; s|,\]|]|" tools/eqcheck.yaml > $(1)/job.yaml
+	cd $(1) && eqcheck --config job.yaml 2>&1 | tee $(1)/eqcheck.log
+endef
+
+TOOL_VERSIONS  = gatesyn --version; laypnr --version; eqcheck --version; poppy --version
