@@ -1,0 +1,6 @@
+# ============================================================================
+# shift.sdc : aligner constraints, scan shift mode
+# ============================================================================
+
+set sdc_mode shift
+source [file join [file dirname [info script]] aligner.sdc]

@@ -1,0 +1,44 @@
+# ============================================================================
+# detail_place.tcl : electrical repair and legal placement
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $build_dir/3_1_global_place.odb
+read_sdc $sdc_dir/func.sdc
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# repair_design also builds the buffer tree of the scan enable, which reaches
+# every flop.
+estimate_parasitics -placement
+repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tielo/L_LO]
+repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tiehi/L_HI]
+repair_design
+repair_timing -setup -skip_pin_swap
+
+# ----------------------------------------------------------------------------
+# Legal placement
+# ----------------------------------------------------------------------------
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db  $build_dir/3_place.odb
+write_def $build_dir/3_place.def
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $build_dir/3_place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $build_dir/3_place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/3_place_electrical.rpt
+set summary [open $build_dir/3_place_summary.txt w]
+puts $summary [format "wns %.3f" [sta::worst_slack -max]]
+puts $summary [format "tns %.3f" [sta::total_negative_slack -max]]
+puts $summary [format "hold_wns %.3f" [sta::worst_slack -min]]
+close $summary

@@ -1,0 +1,21 @@
+# ============================================================================
+# global_place.tcl : global placement and scan stitching
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $build_dir/2_floorplan.odb
+read_sdc $sdc_dir/func.sdc
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+
+global_placement -density $place_density -timing_driven
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+write_db  $build_dir/3_1_global_place.odb
+write_def $build_dir/3_1_global_place.def
+write_verilog $build_dir/3_1_global_place.v

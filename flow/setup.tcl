@@ -1,0 +1,74 @@
+# ============================================================================
+# setup.tcl : kit views, settings and paths for every stage
+# ============================================================================
+
+set design     aligner
+set build_dir  $::env(BUILD_DIR)
+set sdc_dir    [file normalize [file join [file dirname [info script]] .. constraints]]
+set kit        $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform   $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set corner     slow_1p08V_125C
+set macro_masters {
+    RM_IHPSG13_1P_512x64_c2_bm_bist
+    RM_IHPSG13_1P_512x16_c2_bm_bist
+    RM_IHPSG13_2P_512x16_c2_bm_bist
+}
+
+set_thread_count 4
+
+# ----------------------------------------------------------------------------
+# Kit views
+# ----------------------------------------------------------------------------
+# The platform's technology LEF holds the via rules that sign-off reads the
+# DEF with, so its copy of a view is taken wherever it has one.
+proc kit_view {folder name} {
+    set platform_copy $::platform/$folder/$name
+    if {[file exists $platform_copy]} { return $platform_copy }
+    set kit_folder [expr {[string match RM_* $name] ? "sg13g2_sram" : "sg13g2_stdcell"}]
+    return $::kit/$kit_folder/$folder/$name
+}
+
+read_lef [kit_view lef sg13g2_tech.lef]
+read_lef [kit_view lef sg13g2_stdcell.lef]
+foreach master $macro_masters {
+    read_lef [kit_view lef $master.lef]
+}
+
+read_liberty [kit_view lib sg13g2_stdcell_$corner.lib]
+foreach master $macro_masters {
+    read_liberty [kit_view lib ${master}_$corner.lib]
+}
+
+# ----------------------------------------------------------------------------
+# Settings by stage
+# ----------------------------------------------------------------------------
+# Floorplan
+set start_utilization  0.56
+set aspect_ratio       1.5
+set core_margin_x      10.08
+set core_margin_y      11.34
+set pin_halo           6.0
+set side_halo          1.0
+set back_gap           3.78
+set macro_spacing      4.8
+
+# Routing layers
+set signal_layers      Metal2-Metal5
+set clock_layers       Metal2-Metal5
+
+# Placement
+set place_density      0.65
+set dont_use_cells     {sg13g2_sdfbbp_1 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dl?r* sg13g2_dl?q_1}
+
+# Scan
+set scan_en_port       scan_en
+set core_chains        7
+set scan_pairs {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+
+# First stages of the data and reset synchronizers, by register name
+set sync_first_stage {sync\.stage\$|\.stage\\?\[0\\?\]\$}
