@@ -23,7 +23,7 @@ SETUP       := flow/setup.tcl
 export BUILD_DIR := $(BUILD)
 export NETLIST   := $(BUILD)/1_synth.v
 
-.PHONY: all synth floorplan global-place place check-floorplan check-placed check-floorplan-fails density \
+.PHONY: all synth floorplan global-place place cts route check-floorplan check-placed check-floorplan-fails density \
         check-flow ci-flow ci eqcheck signoff early picture tool-versions clean FORCE
 .DELETE_ON_ERROR:
 
@@ -44,6 +44,7 @@ $(eval $(call stamp,synth,,$(FILE_LIST) $(RTL) tools/synth.tcl $(SDC)))
 $(eval $(call stamp,floorplan,$(BUILD)/1_synth.v,$(BUILD)/1_synth.v $(SETUP) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(SDC)))
 $(eval $(call stamp,global_place,$(BUILD)/2_floorplan.odb,$(BUILD)/2_floorplan.odb $(SETUP) flow/global_place.tcl flow/scan_stitch.tcl $(SDC)))
 $(eval $(call stamp,place,$(BUILD)/3_1_global_place.odb,$(BUILD)/3_1_global_place.odb $(SETUP) flow/detail_place.tcl $(SDC)))
+$(eval $(call stamp,cts,$(BUILD)/3_place.odb,$(BUILD)/3_place.odb $(SETUP) flow/cts.tcl $(SDC)))
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -65,7 +66,16 @@ $(BUILD)/3_1_global_place.odb: $(STAMPS)/global_place.sha
 place: $(BUILD)/3_place.odb
 $(BUILD)/3_place.odb: $(STAMPS)/place.sha
 	$(LAYOUT_RUN) flow/detail_place.tcl 2>&1 | tee $(BUILD)/logs/3_place.log
+	$(PYTHON) scripts/region_density.py $(BUILD)/3_1_global_place.def $(BUILD)/2_floorplan_regions.tcl \
+	    --netlist $(BUILD)/2_floorplan.def | tee $(BUILD)/3_start_density.txt
 	$(PYTHON) scripts/region_density.py $(BUILD)/3_place.def $(BUILD)/2_floorplan_regions.tcl | tee $(BUILD)/3_place_density.txt
+
+cts: $(BUILD)/4_cts.odb
+$(BUILD)/4_cts.odb: $(STAMPS)/cts.sha
+	$(LAYOUT_RUN) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/4_cts.log
+
+route: $(BUILD)/4_cts.odb
+	$(LAYOUT_RUN) flow/route.tcl 2>&1 | tee $(BUILD)/logs/5_route.log
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -83,6 +93,7 @@ check-floorplan-fails:
 	    --regions tests/cases/bad_floorplan/regions.tcl --setup $(SETUP)
 
 density: $(BUILD)/3_place.odb
+	$(PYTHON) scripts/region_density.py $(BUILD)/3_1_global_place.def $(BUILD)/2_floorplan_regions.tcl --netlist $(BUILD)/2_floorplan.def
 	$(PYTHON) scripts/region_density.py $(BUILD)/3_place.def $(BUILD)/2_floorplan_regions.tcl
 
 # A constraint that matches nothing only warns while the SDC is read, so the

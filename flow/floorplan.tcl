@@ -33,13 +33,20 @@ foreach inst [$block getInsts] {
         RM_IHPSG13_2P_512x16_c2_bm_bist { lappend histograms   [$inst getName] }
     }
 }
-# Instance paths sort by quarter, then lo before hi, and by bank number.
-set record_banks [lsort -dictionary $record_banks]
+# A record bank's path names its quarter as the first index and its half as
+# lo or hi. Error banks and histograms sort by their bank number.
+set records {}
+foreach name $record_banks {
+    if {![regexp {\[(\d)\\?\]} $name -> quarter] || ![regexp {(?:^|[._])(lo|hi)(?:[._]|$)} $name -> half]} {
+        error "record bank $name names no quarter and half"
+    }
+    dict set records q${quarter}_$half $name
+}
 set error_banks  [lsort -dictionary $error_banks]
 set histograms   [lsort -dictionary $histograms]
-if {[llength $record_banks] != 8 || [llength $error_banks] != 4 || [llength $histograms] != 2} {
+if {[dict size $records] != 8 || [llength $error_banks] != 4 || [llength $histograms] != 2} {
     error "expected 8 record banks, 4 error banks and 2 histograms, found\
-           [llength $record_banks], [llength $error_banks] and [llength $histograms]"
+           [dict size $records], [llength $error_banks] and [llength $histograms]"
 }
 
 proc master_size {inst_name} {
@@ -47,7 +54,7 @@ proc master_size {inst_name} {
     set dbu [[ord::get_db_block] getDefUnits]
     list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
 }
-lassign [master_size [lindex $record_banks 0]] record_width record_height
+lassign [master_size [dict get $records q0_lo]] record_width record_height
 lassign [master_size [lindex $error_banks 0]]  error_width  error_height
 lassign [master_size [lindex $histograms 0]]   hist_width   hist_height
 
@@ -146,7 +153,7 @@ place_at $error3 [expr {$right - $error_width}] $r0_bottom MY
 set gap_left  [expr {$left + 2 * ($error_width + $macro_spacing) + $hist_width}]
 set gap_right [expr {$right - 2 * ($error_width + $macro_spacing) - $hist_width}]
 
-lassign $record_banks q0_lo q0_hi q1_lo q1_hi q2_lo q2_hi q3_lo q3_hi
+dict with records {}
 set east_x [expr {$right - $record_width}]
 place_at $q0_lo $left    $r1_bottom MX
 place_at $q0_hi $east_x  $r1_bottom R180

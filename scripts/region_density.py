@@ -6,8 +6,10 @@
 
 Density is the area of the standard cells in the region over the region's
 area less its macros and placement blockages. Usage:
-region_density.py PLACED.def REGIONS.tcl [--strict]
-With --strict the exit status is 1 when a region is over its budget.
+region_density.py PLACED.def REGIONS.tcl [--netlist FLOORPLAN.def] [--strict]
+With --netlist only the cells of that DEF count, so that buffers added in
+placement are left out of the starting density. With --strict the exit
+status is 1 when a region is over its budget.
 """
 
 import sys
@@ -46,6 +48,9 @@ def main():
     layout = read_def(sys.argv[1])
     regions, figures = read_regions(sys.argv[2])
     masters = read_macros()
+    netlist = None
+    if "--netlist" in sys.argv:
+        netlist = {component["name"] for component in read_def(sys.argv[sys.argv.index("--netlist") + 1])["components"]}
 
     macro_boxes = []
     cells = []
@@ -60,7 +65,8 @@ def main():
         if master["class"] == "BLOCK":
             macro_boxes.append(box)
         elif master["class"] == "CORE" and not component["master"].startswith(("sg13g2_fill", "sg13g2_decap")):
-            cells.append(box)
+            if netlist is None or component["name"] in netlist:
+                cells.append(box)
 
     core = figures["core"]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
