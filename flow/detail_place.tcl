@@ -18,7 +18,11 @@ estimate_parasitics -placement
 repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tielo/L_LO]
 repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tiehi/L_HI]
 repair_design
-repair_timing -setup -skip_pin_swap
+
+# A setup margin makes repair work past the placement estimate, which reads
+# worse than the routed parasitics but ignores the clock tree still to come.
+repair_timing -setup -setup_margin 0.3 -repair_tns 100
+repair_design
 
 # ----------------------------------------------------------------------------
 # Legal placement
