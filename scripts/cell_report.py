@@ -4,8 +4,9 @@
 # ============================================================================
 """Counts the standard cells of a flat netlist under each top-level instance.
 
-Buffers and inverters that only repeat a signal are counted apart, so the
-logic of each unit can be compared without them.
+Buffers and inverters are counted apart, so the logic of each unit can be
+compared without them. Gates that synthesis names anew carry no instance
+path and are counted under "(gates without a path)".
 """
 
 import os
@@ -39,7 +40,7 @@ def main():
     flops = defaultdict(int)
     for master, name in re.findall(r"^\s*(sg13g2_\w+)\s+(\\\S+|\S+)\s*\(", text, re.M):
         name = name.lstrip("\\")
-        unit = name.split(".")[0] if "." in name else "(top)"
+        unit = name.split(".")[0] if "." in name else "(gates without a path)"
         unit = re.sub(r"\[\d+\]$", "[*]", unit)
         if master.startswith(("sg13g2_buf", "sg13g2_inv")):
             buffers[unit] += 1
