@@ -31,3 +31,34 @@ sdc  = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+
+# ---- Port budgets beyond the locked ones ----
+# The AHB reset is released synchronously to ahb_clk and is timed on the AHB
+# budget; the scan ports take a quarter of the 40 ns shift period.
+[[timing.port]]
+name     = "ahb_rst_n"
+modes    = ["func"]
+input_ns = [0.0, 6.25]
+driver   = "sg13g2_buf_4"
+load_ff  = 20
+
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name     = "*"
+modes    = ["func"]
+driver   = "sg13g2_buf_4"
+load_ff  = 20
