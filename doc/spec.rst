@@ -440,6 +440,23 @@ and 6.25 ns of the 12.5 ns period for AHB-Lite, counted from the mean clock
 arrival at the registers. Hold buffers are expected on scan paths and on the
 macro data inputs and must stay below 10% of the cell area.
 
+The ports outside the three interfaces have the budgets given in the following
+table, counted the same way.
+
+==========================  =====  ===========  ===========================================================
+Port                        Mode   Budget (ns)  Reason
+==========================  =====  ===========  ===========================================================
+``ahb_rst_n``               func   6.25         released synchronously to ``ahb_clk``, timed as an AHB input
+``core_rst_n``              func   8.695        asynchronous, bounded to one core period into its synchronizer
+``scan_in``, ``scan_out``   both   2.0          a quarter of the 40 ns shift period, met in mission mode too
+every port                  shift  2.0          the tester's budget in scan shift
+==========================  =====  ===========  ===========================================================
+
+Pin halos of 6 um and gaps of 3.78 um between macro back edges are kept out of
+placement, which leaves about 1.38 mm2 for cells. The 65% region budget
+applies to the netlist that enters placement. Timing repair adds about 10
+points to every region.
+
 9 Sizing
 ========
 
