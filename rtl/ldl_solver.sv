@@ -322,10 +322,21 @@ module ldl_solver (
   logic [3:0]         operand_slot;
   logic               operand_subtract;
 
+  // slice stage
+  logic               slice_valid;
+  logic signed [48:0] slice_0;
+  logic signed [48:0] slice_1;
+  logic signed [47:0] slice_2;
+  logic signed [47:0] slice_3;
+  logic [5:0]         slice_shift;
+  target_kind_t       slice_target;
+  logic [3:0]         slice_slot;
+  logic               slice_subtract;
+
   // half stage
   logic               half_valid;
   logic signed [57:0] half_low;
-  logic signed [57:0] half_high;
+  logic signed [55:0] half_high;
   logic [5:0]         half_shift;
   target_kind_t       half_target;
   logic [3:0]         half_slot;
@@ -346,13 +357,22 @@ module ldl_solver (
   logic [3:0]         term_slot;
   logic               term_subtract;
 
-  // The y operand is cut into an unsigned low half and a signed high half,
-  // so that each half product is a 40 x 18 multiply of one stage.
+  // The y operand is cut into three unsigned slices and a signed top slice,
+  // so that each stage holds one 40 x 10 multiply or one add, because a
+  // 40 x 18 half product missed the clock at the slow corner.
+  logic signed [48:0] slice_0_next;
+  logic signed [48:0] slice_1_next;
+  logic signed [47:0] slice_2_next;
+  logic signed [47:0] slice_3_next;
   logic signed [57:0] half_low_next;
-  logic signed [57:0] half_high_next;
+  logic signed [55:0] half_high_next;
 
-  assign half_low_next  = x_operand * $signed({1'b0, y_operand[16:0]});
-  assign half_high_next = x_operand * $signed(y_operand[33:17]);
+  assign slice_0_next   = x_operand * $signed({1'b0, y_operand[8:0]});
+  assign slice_1_next   = x_operand * $signed({1'b0, y_operand[17:9]});
+  assign slice_2_next   = x_operand * $signed({1'b0, y_operand[25:18]});
+  assign slice_3_next   = x_operand * $signed(y_operand[33:26]);
+  assign half_low_next  = 58'(slice_0) + (58'(slice_1) <<< 9);
+  assign half_high_next = 56'(slice_2) + (56'(slice_3) <<< 8);
 
   // post-shift and clamp to 42 bits, which saturates alike in the sums below
   logic signed [73:0] product_shifted;
@@ -372,9 +392,18 @@ module ldl_solver (
       operand_target   <= TARGET_ROW;
       operand_slot     <= 4'd0;
       operand_subtract <= 1'b0;
+      slice_valid      <= 1'b0;
+      slice_0          <= 49'sd0;
+      slice_1          <= 49'sd0;
+      slice_2          <= 48'sd0;
+      slice_3          <= 48'sd0;
+      slice_shift      <= 6'd0;
+      slice_target     <= TARGET_ROW;
+      slice_slot       <= 4'd0;
+      slice_subtract   <= 1'b0;
       half_valid       <= 1'b0;
       half_low         <= 58'sd0;
-      half_high        <= 58'sd0;
+      half_high        <= 56'sd0;
       half_shift       <= 6'd0;
       half_target      <= TARGET_ROW;
       half_slot        <= 4'd0;
@@ -400,18 +429,29 @@ module ldl_solver (
       operand_slot     <= issue_slot;
       operand_subtract <= issue_subtract;
 
+      // slice products
+      slice_valid    <= operand_valid;
+      slice_0        <= slice_0_next;
+      slice_1        <= slice_1_next;
+      slice_2        <= slice_2_next;
+      slice_3        <= slice_3_next;
+      slice_shift    <= operand_shift;
+      slice_target   <= operand_target;
+      slice_slot     <= operand_slot;
+      slice_subtract <= operand_subtract;
+
       // half products
-      half_valid    <= operand_valid;
+      half_valid    <= slice_valid;
       half_low      <= half_low_next;
       half_high     <= half_high_next;
-      half_shift    <= operand_shift;
-      half_target   <= operand_target;
-      half_slot     <= operand_slot;
-      half_subtract <= operand_subtract;
+      half_shift    <= slice_shift;
+      half_target   <= slice_target;
+      half_slot     <= slice_slot;
+      half_subtract <= slice_subtract;
 
       // full product
       product_valid    <= half_valid;
-      product          <= 74'(half_low) + (74'(half_high) <<< 17);
+      product          <= 74'(half_low) + (74'(half_high) <<< 18);
       product_shift    <= half_shift;
       product_target   <= half_target;
       product_slot     <= half_slot;
@@ -596,7 +636,7 @@ module ldl_solver (
 
   logic pipeline_empty;
 
-  assign pipeline_empty = ~(operand_valid | half_valid | product_valid | term_valid |
+  assign pipeline_empty = ~(operand_valid | slice_valid | half_valid | product_valid | term_valid |
                             acc_rd_en | read_data);
 
   always_ff @(posedge clk or negedge rst_n) begin
