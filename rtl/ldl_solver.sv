@@ -309,9 +309,29 @@ module ldl_solver (
   logic signed [33:0] y_read;
   logic [5:0]         shift_read;
 
-  assign x_read     = x_from_solution ? solution[x_slot] : row_scaled[x_slot];
-  assign y_read     = y_from_reciprocal ? $signed({1'b0, reciprocal[y_slot[2:0]]}) : 34'(lower_factor[y_slot]);
-  assign shift_read = y_from_reciprocal ? reciprocal_shift[y_slot[2:0]] : 6'd24;
+  // Slots past the end of an array read as zero, so that the netlist and
+  // the simulation agree in the idle cycles that read them.
+  always_comb begin
+    x_read     = 40'sd0;
+    y_read     = 34'sd0;
+    shift_read = 6'd24;
+    if (x_from_solution) begin
+      if (x_slot < 3'd6) begin
+        x_read = solution[x_slot];
+      end
+    end else if (x_slot < 3'd5) begin
+      x_read = row_scaled[x_slot];
+    end
+    if (y_from_reciprocal) begin
+      shift_read = 6'd0;
+      if (y_slot[2:0] < 3'd6) begin
+        y_read     = $signed({1'b0, reciprocal[y_slot[2:0]]});
+        shift_read = reciprocal_shift[y_slot[2:0]];
+      end
+    end else if (y_slot < 4'd15) begin
+      y_read = 34'(lower_factor[y_slot]);
+    end
+  end
 
   // operand stage
   logic               operand_valid;
@@ -476,10 +496,24 @@ module ldl_solver (
   logic signed [31:0] result_narrow;
 
   always_comb begin
+    running_base = 40'sd0;
     case (term_target)
-      TARGET_PIVOT:    running_base = pivot_sum;
-      TARGET_SOLUTION: running_base = solution[term_slot[2:0]];
-      default:         running_base = row_scaled[term_slot[2:0]];
+      TARGET_PIVOT: begin
+        running_base = pivot_sum;
+      end
+      TARGET_SOLUTION: begin
+        if (term_slot[2:0] < 3'd6) begin
+          running_base = solution[term_slot[2:0]];
+        end
+      end
+      TARGET_ROW: begin
+        if (term_slot[2:0] < 3'd5) begin
+          running_base = row_scaled[term_slot[2:0]];
+        end
+      end
+      default: begin
+        running_base = 40'sd0;
+      end
     endcase
   end
 
