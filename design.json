@@ -57,7 +57,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=extremes",
+      "+test=ahb +seed=1",
+      "+test=ahb +seed=2",
+      "+test=core_reset +seed=1",
+      "+test=core_reset +seed=2",
+      "+test=ahb_reset +seed=1",
+      "+test=ahb_reset +seed=2",
+      "+test=both_resets +seed=1",
+      "+test=both_resets +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

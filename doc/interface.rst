@@ -90,8 +90,8 @@ stays low.
 ``upd_valid`` rises when the solve ends and falls in the cycle after the
 transfer, so each update is taken exactly once even with ``upd_ready`` held
 high. ``upd_param``, ``upd_scale`` and ``upd_residual`` are stable while
-``upd_valid`` is high, and hold their values after the transfer until the next
-update.
+``upd_valid`` is high, and hold their values after the transfer until the edge
+at which ``upd_valid`` rises for the next update.
 
 The update is ``(H + lambda*I)^-1 * b`` in the units of the steepest-descent
 values, so parameter ``i`` belongs to ``g_i`` of the template records. Their
@@ -225,7 +225,9 @@ The AHB half sees the core reset through a reset synchronizer on ``ahb_clk``
 followed by a two-flop synchronizer. It acts on the assertion within three
 ``ahb_clk`` edges and on the release four ``ahb_clk`` edges after the core half
 leaves reset. An access that starts between the assertion and the moment the
-AHB half acts on it waits and then ends with ERROR. While it is asserted, every access to a core register ends with
+AHB half acts on it waits and then ends with ERROR. Counted from the rise of ``core_rst_n``,
+an access may end with ERROR for up to three ``core_clk`` periods plus four
+``ahb_clk`` periods, and is answered normally after that. While it is asserted, every access to a core register ends with
 ERROR and no effect. A pending access ends with ERROR, unless its acknowledge
 has already been seen, in which case it completes with its data.
 

@@ -285,7 +285,7 @@ State         Activity
 ============  ==================================================================
 
 An iteration runs from the cycle in which its first sample is accepted to the
-cycle in which its update is accepted. ``STATUS.busy`` rises in the cycle after
+cycle in which its update is accepted, both counted. ``STATUS.busy`` rises in the cycle after
 the edge that accepts the first sample and falls at the edge that accepts the
 update. The accumulator read port passes to the solver on the same signal.
 
