@@ -292,6 +292,27 @@ module ldl_solver (
   assign load_value     = data_shifted + ((data_kind == LOAD_PIVOT) ? $signed({8'd0, lambda_shifted}) : 40'sd0);
   assign data_magnitude = acc_rd_data[46:30] ^ {17{acc_rd_data[47]}};
 
+  // The solver word is registered before it is written, because the shift
+  // and the lambda add behind the array's read port missed the clock.
+  logic               word_valid;
+  load_kind_t         word_kind;
+  logic [2:0]         word_slot;
+  logic signed [39:0] word_value;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+      word_kind  <= LOAD_MASK;
+      word_slot  <= 3'd0;
+      word_value <= 40'sd0;
+    end else begin
+      word_valid <= read_data;
+      word_kind  <= data_kind;
+      word_slot  <= data_slot;
+      word_value <= load_value;
+    end
+  end
+
   always_comb begin
     mask_exponent = 5'd0;
     for (int bit_index = 0; bit_index < 17; bit_index++) begin
@@ -551,9 +572,9 @@ module ldl_solver (
   assign write_row      = term_valid && (term_target == TARGET_ROW);
   assign write_factor   = term_valid && (term_target == TARGET_FACTOR);
   assign write_solution = term_valid && (term_target == TARGET_SOLUTION);
-  assign load_pivot     = read_data && (data_kind == LOAD_PIVOT);
-  assign load_row       = read_data && (data_kind == LOAD_ROW_WORD);
-  assign load_solution  = read_data && (data_kind == LOAD_RHS_WORD);
+  assign load_pivot     = word_valid && (word_kind == LOAD_PIVOT);
+  assign load_row       = word_valid && (word_kind == LOAD_ROW_WORD);
+  assign load_solution  = word_valid && (word_kind == LOAD_RHS_WORD);
 
   // Loads and write-backs never meet on one word, because the sequencer
   // drains the pipeline before it issues products into a loaded word.
@@ -572,14 +593,14 @@ module ldl_solver (
     end else begin
       // pivot sum D
       if (load_pivot) begin
-        pivot_sum <= load_value;
+        pivot_sum <= word_value;
       end else if (write_pivot) begin
         pivot_sum <= result_wide;
       end
 
       // current row of E
       if (load_row) begin
-        row_scaled[data_slot] <= load_value;
+        row_scaled[word_slot] <= word_value;
       end
       if (write_row) begin
         row_scaled[term_slot[2:0]] <= result_wide;
@@ -592,7 +613,7 @@ module ldl_solver (
 
       // right-hand side, then solution
       if (load_solution) begin
-        solution[data_slot] <= load_value;
+        solution[word_slot] <= word_value;
       end
       if (write_solution) begin
         solution[term_slot[2:0]] <= result_wide;
@@ -671,7 +692,7 @@ module ldl_solver (
   logic pipeline_empty;
 
   assign pipeline_empty = ~(operand_valid | slice_valid | half_valid | product_valid | term_valid |
-                            acc_rd_en | read_data);
+                            acc_rd_en | read_data | word_valid);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
