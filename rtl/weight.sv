@@ -26,7 +26,7 @@ module weight (
 
   logic [63:0][15:0] weight_table;
 
-  logic [9:1]        stage;
+  logic [10:1]       stage;
   logic [1:0]        quarter_d1;
   logic [1:0]        quarter_d2;
   logic [1:0]        quarter_d3;
@@ -38,23 +38,26 @@ module weight (
   logic [23:0]       index_high;
   logic [15:0]       weight_value;
   logic [6:0][15:0]  vector_hold;
+  logic [15:0]       factor_a;
+  logic [15:0]       factor_b;
   logic [23:0]       partial_low_a;
   logic [23:0]       partial_high_a;
   logic [23:0]       partial_low_b;
   logic [23:0]       partial_high_b;
-  logic [5:0][15:0]  weighted_early;
+  logic [15:0]       weighted_a;
+  logic [15:0]       weighted_b;
+  logic [3:0][15:0]  weighted_early;
 
   logic [6:0][15:0]  vector_select;
+  logic [3:0][15:0]  early_select;
   logic [15:0]       error_select;
   logic [11:0]       magnitude_select;
   logic [23:0]       index_sum;
   logic [5:0]        index;
-  logic [15:0]       factor_a;
-  logic [15:0]       factor_b;
+  logic [15:0]       factor_a_next;
+  logic [15:0]       factor_b_next;
   logic [31:0]       product_a;
   logic [31:0]       product_b;
-  logic [15:0]       weighted_a;
-  logic [15:0]       weighted_b;
 
   // ---------------------------------------------------------------------------
   // Weight table
@@ -84,7 +87,7 @@ module weight (
       quarter_d4 <= '0;
       quarter_d5 <= '0;
     end else begin
-      stage      <= {stage[8:1], issue};
+      stage      <= {stage[9:1], issue};
       quarter_d1 <= issue_quarter;
       quarter_d2 <= quarter_d1;
       quarter_d3 <= quarter_d2;
@@ -134,9 +137,9 @@ module weight (
   // ---------------------------------------------------------------------------
   // Vector select
   // ---------------------------------------------------------------------------
-  // The vector is taken from the read registers three cycles after the error,
-  // while they still hold the same pixel, and feeds the first products
-  // directly.
+  // The vector is held from the read registers three cycles after the error,
+  // while they still hold the same pixel. The first two factor pairs are
+  // taken from the read registers one and two cycles earlier still.
   always_comb begin
     vector_select[0] = record_lo[quarter_d5][15:0];
     vector_select[1] = record_lo[quarter_d5][31:16];
@@ -146,6 +149,11 @@ module weight (
     vector_select[5] = record_hi[quarter_d5][31:16];
     vector_select[6] = error_rd[quarter_d5];
   end
+
+  assign early_select[0] = record_lo[quarter_d4][15:0];
+  assign early_select[1] = record_lo[quarter_d4][31:16];
+  assign early_select[2] = record_lo[quarter_d5][47:32];
+  assign early_select[3] = record_lo[quarter_d5][63:48];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -158,57 +166,62 @@ module weight (
   // ---------------------------------------------------------------------------
   // Weighted values, two a cycle
   // ---------------------------------------------------------------------------
+  // Factor pairs are registered, so that the read bus and its selects stay
+  // out of the products.
   always_comb begin
-    factor_a = vector_select[0];
-    factor_b = vector_select[1];
-    if (stage[6]) begin
-      factor_a = vector_hold[2];
-      factor_b = vector_hold[3];
-    end else if (stage[7]) begin
-      factor_a = vector_hold[4];
-      factor_b = vector_hold[5];
-    end else if (stage[8]) begin
-      factor_a = vector_hold[6];
-      factor_b = vector_hold[5];
+    factor_a_next = vector_hold[6];
+    factor_b_next = vector_hold[5];
+    if (stage[4]) begin
+      factor_a_next = early_select[0];
+      factor_b_next = early_select[1];
+    end else if (stage[5]) begin
+      factor_a_next = early_select[2];
+      factor_b_next = early_select[3];
+    end else if (stage[6]) begin
+      factor_a_next = vector_hold[4];
+      factor_b_next = vector_hold[5];
     end
   end
 
   // Each product is formed over two cycles from the two bytes of the factor,
   // because a whole 17x16 product does not fit one cycle at the slow corner.
+  // The sum of the two partial products has a register of its own.
+  assign product_a = {partial_high_a, 8'd0} + {8'd0, partial_low_a};
+  assign product_b = {partial_high_b, 8'd0} + {8'd0, partial_low_b};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      factor_a       <= '0;
+      factor_b       <= '0;
       partial_low_a  <= '0;
       partial_high_a <= '0;
       partial_low_b  <= '0;
       partial_high_b <= '0;
+      weighted_a     <= '0;
+      weighted_b     <= '0;
     end else begin
+      factor_a       <= factor_a_next;
+      factor_b       <= factor_b_next;
       partial_low_a  <= weight_value * factor_a[7:0];
       partial_high_a <= 24'($signed({1'b0, weight_value}) * $signed(factor_a[15:8]));
       partial_low_b  <= weight_value * factor_b[7:0];
       partial_high_b <= 24'($signed({1'b0, weight_value}) * $signed(factor_b[15:8]));
+      weighted_a     <= product_a[31:16];
+      weighted_b     <= product_b[31:16];
     end
   end
-
-  assign product_a  = {partial_high_a, 8'd0} + {8'd0, partial_low_a};
-  assign product_b  = {partial_high_b, 8'd0} + {8'd0, partial_low_b};
-  assign weighted_a = product_a[31:16];
-  assign weighted_b = product_b[31:16];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       weighted_early <= '0;
     end else begin
-      if (stage[6]) begin
+      if (stage[7]) begin
         weighted_early[0] <= weighted_a;
         weighted_early[1] <= weighted_b;
       end
-      if (stage[7]) begin
+      if (stage[8]) begin
         weighted_early[2] <= weighted_a;
         weighted_early[3] <= weighted_b;
-      end
-      if (stage[8]) begin
-        weighted_early[4] <= weighted_a;
-        weighted_early[5] <= weighted_b;
       end
     end
   end
@@ -216,6 +229,8 @@ module weight (
   // ---------------------------------------------------------------------------
   // Hand-over to the accumulator array
   // ---------------------------------------------------------------------------
+  // The last weighted value follows one cycle after the others. The array
+  // reads it only for term 27, in the last cycle of its pixel.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pixel_valid <= 1'b0;
@@ -224,9 +239,13 @@ module weight (
     end else begin
       pixel_valid <= stage[9];
       if (stage[9]) begin
-        weighted[5:0] <= weighted_early;
-        weighted[6]   <= weighted_a;
+        weighted[3:0] <= weighted_early;
+        weighted[4]   <= weighted_a;
+        weighted[5]   <= weighted_b;
         vector        <= vector_hold;
+      end
+      if (stage[10]) begin
+        weighted[6] <= weighted_a;
       end
     end
   end
