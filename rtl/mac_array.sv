@@ -30,7 +30,6 @@ module mac_array #(
   logic                  partial_valid;
   logic [PHASE_BITS-1:0] partial_phase;
   logic                  product_valid;
-  logic [PHASE_BITS-1:0] product_phase;
   logic                  cell_enable;
 
   logic [MAC_CELLS-1:0]                    cell_clk;
@@ -55,7 +54,6 @@ module mac_array #(
       partial_valid <= 1'b0;
       partial_phase <= '0;
       product_valid <= 1'b0;
-      product_phase <= '0;
     end else begin
       if (pixel_valid) begin
         running <= 1'b1;
@@ -71,7 +69,6 @@ module mac_array #(
       partial_valid <= operand_valid;
       partial_phase <= operand_phase;
       product_valid <= partial_valid;
-      product_phase <= partial_phase;
     end
   end
 
@@ -101,8 +98,8 @@ module mac_array #(
       .select_phase  (select_phase),
       .weighted      (weighted),
       .vector        (vector),
-      .product_valid (product_valid),
-      .product_phase (product_phase),
+      .partial_valid (partial_valid),
+      .partial_phase (partial_phase),
       .acc           (cell_acc[number])
     );
   end

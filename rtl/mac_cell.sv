@@ -13,8 +13,8 @@ module mac_cell #(
   input  logic [PHASE_BITS-1:0]        select_phase,
   input  logic [6:0][15:0]             weighted,
   input  logic [6:0][15:0]             vector,
-  input  logic                         product_valid,
-  input  logic [PHASE_BITS-1:0]        product_phase,
+  input  logic                         partial_valid,
+  input  logic [PHASE_BITS-1:0]        partial_phase,
   output logic [CYCLES-1:0][47:0]      acc
 );
 
@@ -55,6 +55,7 @@ module mac_cell #(
   logic [24:0]             partial_low;
   logic [23:0]             partial_high;
   logic [31:0]             product;
+  logic [CYCLES-1:0]       product_slot;
   logic [47:0]             acc_sum;
 
   // ---------------------------------------------------------------------------
@@ -106,12 +107,22 @@ module mac_cell #(
   // ---------------------------------------------------------------------------
   // Accumulators
   // ---------------------------------------------------------------------------
+  // The slot of the product is decoded a cycle ahead into a one-hot register,
+  // so that the accumulator loop holds only an AND-OR select and the add.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_slot <= '0;
+    end else begin
+      for (int slot = 0; slot < CYCLES; slot++) begin
+        product_slot[slot] <= partial_valid && (partial_phase == PHASE_BITS'(slot));
+      end
+    end
+  end
+
   always_comb begin
     acc_select = '0;
     for (int slot = 0; slot < CYCLES; slot++) begin
-      if (product_phase == PHASE_BITS'(slot)) begin
-        acc_select = acc[slot];
-      end
+      acc_select = acc_select | (acc[slot] & {48{product_slot[slot]}});
     end
   end
 
@@ -124,7 +135,7 @@ module mac_cell #(
           acc[slot] <= '0;
         end else if (clear) begin
           acc[slot] <= '0;
-        end else if (product_valid && product_phase == PHASE_BITS'(slot)) begin
+        end else if (product_slot[slot]) begin
           acc[slot] <= acc_sum;
         end
       end
