@@ -356,7 +356,7 @@ module ldl_solver (
 
   // operand stage
   logic               operand_valid;
-  logic signed [39:0] x_operand;
+  logic signed [39:0] x_operand [4];
   logic signed [33:0] y_operand;
   logic [5:0]         operand_shift;
   target_kind_t       operand_target;
@@ -400,7 +400,9 @@ module ldl_solver (
 
   // The y operand is cut into three unsigned slices and a signed top slice,
   // so that each stage holds one 40 x 10 multiply or one add, because a
-  // 40 x 18 half product missed the clock at the slow corner.
+  // 40 x 18 half product missed the clock at the slow corner. Each slice
+  // has its own copy of the x operand, whose buffer trees were as long as
+  // the multiply once all four slices shared one.
   logic signed [48:0] slice_0_next;
   logic signed [48:0] slice_1_next;
   logic signed [47:0] slice_2_next;
@@ -408,10 +410,10 @@ module ldl_solver (
   logic signed [57:0] half_low_next;
   logic signed [55:0] half_high_next;
 
-  assign slice_0_next   = x_operand * $signed({1'b0, y_operand[8:0]});
-  assign slice_1_next   = x_operand * $signed({1'b0, y_operand[17:9]});
-  assign slice_2_next   = x_operand * $signed({1'b0, y_operand[25:18]});
-  assign slice_3_next   = x_operand * $signed(y_operand[33:26]);
+  assign slice_0_next   = x_operand[0] * $signed({1'b0, y_operand[8:0]});
+  assign slice_1_next   = x_operand[1] * $signed({1'b0, y_operand[17:9]});
+  assign slice_2_next   = x_operand[2] * $signed({1'b0, y_operand[25:18]});
+  assign slice_3_next   = x_operand[3] * $signed(y_operand[33:26]);
   assign half_low_next  = 58'(slice_0) + (58'(slice_1) <<< 9);
   assign half_high_next = 56'(slice_2) + (56'(slice_3) <<< 8);
 
@@ -427,7 +429,9 @@ module ldl_solver (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_valid    <= 1'b0;
-      x_operand        <= 40'sd0;
+      for (int index = 0; index < 4; index++) begin
+        x_operand[index] <= 40'sd0;
+      end
       y_operand        <= 34'sd0;
       operand_shift    <= 6'd0;
       operand_target   <= TARGET_ROW;
@@ -463,7 +467,9 @@ module ldl_solver (
     end else begin
       // operands
       operand_valid    <= issue;
-      x_operand        <= x_read;
+      for (int index = 0; index < 4; index++) begin
+        x_operand[index] <= x_read;
+      end
       y_operand        <= y_read;
       operand_shift    <= shift_read;
       operand_target   <= issue_target;
