@@ -19,7 +19,10 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins TopMetal1
 add_pdn_stripe  -grid core -layer Metal1    -width 0.44 -followpins
 add_pdn_stripe  -grid core -layer TopMetal1 -width 4.0  -spacing 26.24 -pitch 60.48 -offset 15.12
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# One column of cuts keeps each rail's via stack to about one track of
+# Metal2 and Metal4. A stack as wide as the TopMetal1 strap closes eight
+# vertical tracks under every strap, which the spine cannot spare.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 1
 
 # ----------------------------------------------------------------------------
 # Metal5 straps
