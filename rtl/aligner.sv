@@ -79,6 +79,7 @@ module aligner #(
   logic                weight_busy;
   logic                mac_busy;
   logic                solver_start;
+  logic                solver_finishing;
   logic                solver_done;
   logic                solver_singular;
   logic                busy;
@@ -194,6 +195,7 @@ module aligner #(
     .mac_clear       (mac_clear),
     .pass2_busy      (weight_busy | mac_busy),
     .solver_start    (solver_start),
+    .solver_finishing(solver_finishing),
     .solver_done     (solver_done),
     .solver_singular (solver_singular),
     .busy            (busy),
@@ -464,6 +466,7 @@ module aligner #(
     .acc_rd_data    (acc_rd_data),
     .exponent_valid (exponent_valid),
     .exponent       (stat_exponent),
+    .finishing      (solver_finishing),
     .done           (solver_done),
     .param          (upd_param),
     .residual       (upd_residual),

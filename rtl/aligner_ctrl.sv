@@ -40,6 +40,7 @@ module aligner_ctrl #(
   input  logic         pass2_busy,
 
   output logic         solver_start,
+  input  logic         solver_finishing,
   input  logic         solver_done,
   input  logic         solver_singular,
 
@@ -129,7 +130,7 @@ module aligner_ctrl #(
         end
       end
       SOLVE: begin
-        if (solver_done) begin
+        if (solver_finishing) begin
           state_next = UPDATE;
         end
       end
@@ -161,7 +162,7 @@ module aligner_ctrl #(
       end else if (sample_accept && sample_count == 12'(PIXELS - 1)) begin
         smp_ready <= 1'b0;
       end
-      if (state == SOLVE && solver_done) begin
+      if (state == SOLVE && solver_finishing) begin
         upd_valid <= 1'b1;
       end else if (update_accept) begin
         upd_valid <= 1'b0;
@@ -282,10 +283,10 @@ module aligner_ctrl #(
         hist_bank <= ~hist_bank;
       end
 
-      singular_set   <= (state == SOLVE) & solver_done & solver_singular;
+      singular_set   <= solver_done & solver_singular;
       iteration_done <= update_accept;
 
-      if (state == SOLVE && solver_done) begin
+      if (state == SOLVE && solver_finishing) begin
         upd_scale <= scale;
       end
     end

@@ -13,6 +13,7 @@ module ldl_solver (
   input  logic [47:0]  acc_rd_data,
   output logic         exponent_valid,
   output logic [4:0]   exponent,
+  output logic         finishing,
   output logic         done,
   output logic [143:0] param,
   output logic [15:0]  residual,
@@ -108,6 +109,9 @@ module ldl_solver (
   logic [2:0]         column;
   logic [2:0]         step;
   logic [4:0]         count;
+
+  // Update register loads at the next edge, with the sequencer's valid
+  assign finishing = (state == FINISH);
 
   logic [4:0]         shift_amount;
   logic [31:0]        lambda_shifted;
