@@ -24,3 +24,6 @@ define EQUIV_STEPS
 endef
 
 TOOL_VERSIONS  = gatesyn --version; laypnr --version; eqcheck --version; poppy --version
+
+# Four-state reset check of the control outputs
+XCHECK_RUN     = sh tools/run_xcheck.sh
