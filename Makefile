@@ -106,8 +106,15 @@ check-flow: $(BUILD)/3_1_global_place.odb
 
 ci-flow: check-flow check-floorplan eqcheck
 
-ci: ci-flow early
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+# Every step runs even after a failure, and the last line counts them.
+ci:
+	scripts/run_steps.sh $(BUILD)/ci \
+	    model="$(PYTHON) -m pytest -q model && $(PYTHON) -m model.gen_vectors --check" \
+	    signoff-function="signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD)/signoff-ci" \
+	    xcheck="$(XCHECK_RUN)" \
+	    flow="$(MAKE) ci-flow" \
+	    floorplan-check-fails="$(MAKE) check-floorplan-fails" \
+	    early="signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_1_global_place.def --out $(BUILD)/signoff-early"
 
 # ----------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL
