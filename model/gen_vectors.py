@@ -355,7 +355,8 @@ def write_cases(root):
 def compare(reference, candidate):
     differences = []
     names = {path.name for path in candidate.iterdir() if path.is_dir()}
-    committed = {path.name for path in reference.iterdir() if path.is_dir()} if reference.is_dir() else set()
+    # Folders without a config.hex hold other tests' inputs, not vectors
+    committed = {path.name for path in reference.iterdir() if (path / "config.hex").is_file()} if reference.is_dir() else set()
     differences += [f"missing case {name}" for name in sorted(names - committed)]
     differences += [f"unexpected case {name}" for name in sorted(committed - names)]
     for name in sorted(names & committed):
