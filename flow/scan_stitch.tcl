@@ -51,7 +51,7 @@ proc snake {entries band_height} {
         set along [expr {$band % 2 ? -$x : $x}]
         lappend keyed [list $band $along $name]
     }
-    lmap item [lsort -index 1 -real [lsort -index 0 -integer $keyed]] { lindex $item 2 }
+    lmap item [lsort -index 0 -integer [lsort -index 1 -real $keyed]] { lindex $item 2 }
 }
 
 set core_order [snake [dict get $flops core_clk] $band_height]
