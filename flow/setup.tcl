@@ -34,9 +34,22 @@ foreach master $macro_masters {
     read_lef [kit_view lef $master.lef]
 }
 
-read_liberty [kit_view lib sg13g2_stdcell_$corner.lib]
-foreach master $macro_masters {
-    read_liberty [kit_view lib ${master}_$corner.lib]
+# The clock tree and routing stages set timing_corners to time hold at the
+# fast corner too. The slow corner comes first and stays the default.
+if {[info exists ::timing_corners]} {
+    define_corners {*}[dict keys $::timing_corners]
+    dict for {name libraries} $::timing_corners {
+        lassign $libraries cell_corner macro_corner
+        read_liberty -corner $name [kit_view lib sg13g2_stdcell_$cell_corner.lib]
+        foreach master $macro_masters {
+            read_liberty -corner $name [kit_view lib ${master}_$macro_corner.lib]
+        }
+    }
+} else {
+    read_liberty [kit_view lib sg13g2_stdcell_$corner.lib]
+    foreach master $macro_masters {
+        read_liberty [kit_view lib ${master}_$corner.lib]
+    }
 }
 
 # ----------------------------------------------------------------------------
