@@ -298,6 +298,41 @@ def large_case(seed=9):
     return Case("large", config, [UNITY_WEIGHT] * model.WEIGHT_ENTRIES, records, [samples]).run()
 
 
+def collinear_case(seed=19):
+    # Value 4 is nearly the mean of values 0 and 2, so its pivot is about
+    # 2^-10 of the others and the update resolves the low bits of the factors.
+    rng = random.Random(seed)
+    motion = (0.05, -0.03, 0.04, 0.02, 0.03, -0.04)
+    records = []
+    samples = []
+    for _ in range(model.PIXELS):
+        g0, g1, g2, g3, g5 = (rng.randint(-12000, 12000) for _ in range(5))
+        g4 = int(math.floor((g0 + g2) / 2 + rng.gauss(0.0, 94.0) + 0.5))
+        gradient = (g0, g1, g2, g3, g4, g5)
+        template = rng.randint(1024, 3072)
+        error = sum(value * step for value, step in zip(gradient, motion)) + rng.gauss(0.0, 3.0)
+        records.append((gradient, template))
+        samples.append(clip_sample(template + error))
+    return Case("collinear", WORKLOAD_CONFIG, huber_table(), records, [samples]).run()
+
+
+def floor_equal_case(seed=11):
+    rng = random.Random(seed)
+    records = []
+    samples = []
+    for _ in range(model.PIXELS):
+        gradient = tuple(rng.randint(-1400, 1400) for _ in range(5)) + (rng.randint(-770, 770),)
+        template = rng.randint(1024, 3072)
+        records.append((gradient, template))
+        samples.append(template + rng.randint(-30, 30))
+
+    # PIVOT_FLOOR is the last pivot of a free solve, so that floor' equals it
+    config = model.Config(scale_floor=0x0008, regularization=0x1000, pivot_floor=0)
+    free = model.run_iteration(config, huber_table(), records, samples)
+    config.pivot_floor = free.solution.pivots[-1] << free.exponent
+    return Case("floor_equal", config, huber_table(), records, [samples]).run()
+
+
 def build_cases():
     workload, problem, _ = workload_track()
     return [
@@ -312,6 +347,8 @@ def build_cases():
         singular_case(problem),
         flat_floor_case(),
         large_case(),
+        collinear_case(),
+        floor_equal_case(),
     ]
 
 

@@ -449,9 +449,9 @@ def test_tukey_update_improves_alignment(cases, track):
 def test_case_list(cases):
     assert sorted(cases) == sorted([
         "workload", "tukey", "zero_error", "bin0_1023", "bin0_1024", "bin0_1025",
-        "max_error", "one_bin", "singular", "flat_floor", "large"])
+        "max_error", "one_bin", "singular", "flat_floor", "large", "collinear", "floor_equal"])
     for case in cases.values():
-        expected_singular = case.name in ("singular", "flat_floor")
+        expected_singular = case.name in ("singular", "flat_floor", "floor_equal")
         assert all(result.singular == expected_singular for result in case.results)
     assert len(cases["workload"].results) == 3
 
@@ -480,6 +480,53 @@ def test_case_flat_floor(cases):
     result = cases["flat_floor"].results[0]
     assert result.exponent == 0
     assert 0 < result.solution.pivots[0] <= 100000
+
+
+def test_case_floor_equal(cases):
+    case = cases["floor_equal"]
+    result = case.results[0]
+    floor_shifted = case.config.pivot_floor >> result.exponent
+    assert result.exponent > 0 and len(result.solution.pivots) == 6
+    assert result.solution.pivots[-1] == floor_shifted
+    assert all(pivot > floor_shifted for pivot in result.solution.pivots[:-1])
+    assert floor_shifted >> 27 == 1
+
+    # one step of floor' lower and the solve runs through
+    lowered = (floor_shifted - 1) << result.exponent
+    assert not model.solve(result.accumulators, case.config.regularization, lowered).singular
+
+
+def factor_bit_set(monkeypatch, call, bit):
+    # sat32 forms only the factors, which the solve takes in the order
+    # L10 L20 L30 L40 L50 L21 L31 L41 L51 L32 L42 L52 L43 L53 L54
+    original = model.sat32
+    calls = []
+
+    def patched(value):
+        result = original(value)
+        calls.append(result)
+        if len(calls) == call + 1:
+            result = model.to_signed(model.to_unsigned(result, 32) | (1 << bit), 32)
+        return result
+
+    monkeypatch.setattr(model, "sat32", patched)
+    return calls
+
+
+def test_case_collinear(cases, monkeypatch):
+    case = cases["collinear"]
+    result = case.results[0]
+    assert not result.singular
+    assert result.solution.pivots[4] < result.solution.pivots[0] >> 8
+    assert all(abs(value) < 0x7FFFFF for value in result.parameters)
+
+    # L40 and L42 have bit 1 clear, and setting it moves the update
+    for call in (3, 10):
+        calls = factor_bit_set(monkeypatch, call, 1)
+        solution = model.solve(result.accumulators, case.config.regularization, case.config.pivot_floor)
+        assert not calls[call] & 2
+        assert model.update_parameters(solution) != result.parameters
+        monkeypatch.undo()
 
 
 def test_committed_vectors_are_current():
