@@ -1084,21 +1084,33 @@ module aligner_tb;
   // Test: extreme data
   // ==========================================================================
   task automatic test_extremes();
-    string names [9];
+    string names [11];
+    int    solve_offset;
     names = '{"zero_error", "bin0_1024", "bin0_1025", "max_error", "one_bin", "singular",
-              "flat_floor", "large", "tukey"};
+              "flat_floor", "large", "tukey", "collinear", "floor_equal"};
     ahb_other_percent = 10;
     power_up();
     wait_tpl_ready();
     check_updates     = 1'b1;
     upd_ready_percent = 100;
+    solve_offset      = 0;
     foreach (names[i]) begin
       load_case(names[i]);
       program_case();
       load_template(0);
       reg_write(ADDR_CTRL, 32'h1);
       for (int k = 0; k < case_iterations; k++) begin
-        run_iteration(k, 0, 1'b1);
+        // EXPONENT read in the solve, once a full solve has been timed
+        fork
+          run_iteration(k, 0, 1'b1);
+          if (solve_offset > 0) begin
+            wait_iteration_cycle(solve_offset);
+            reg_expect(ADDR_EXPONENT, {27'h0, expected(k, 3)[4:0]}, 32'hFFFF_FFFF,
+                       {names[i], " EXPONENT in the solve"});
+          end
+        join
+        if (solve_offset == 0 && !expected(k, 4)[0])
+          solve_offset = int'(upd_rise_cycle - iteration_start) - 250;
         if (expected(k, 4)[0]) begin
           reg_write(ADDR_STATUS, STATUS_SINGULAR);
           reg_expect(ADDR_STATUS, 32'h0, STATUS_SINGULAR, "singular after its clear");
