@@ -135,7 +135,8 @@ map, and the cases of section 2.5 end with a two-cycle ERROR response
 (``hreadyout`` low with ``hresp`` high, then both high) and no effect.
 
 A write to a read-only register is answered OKAY and has no effect, at any
-time. ``hrdata`` is defined only in the last cycle of an OKAY read.
+time. ``hrdata`` is 0 after an AHB reset. It changes only for the last cycle of an
+OKAY read and then holds that read's data until the next one.
 
 The ``ID`` register lies in the AHB domain and is answered with no wait state.
 Every other register lies in the core domain and is reached over the bridge of

@@ -359,6 +359,9 @@ module aligner_tb;
     hsize     <= request.size;
   endtask
 
+  // Read data holds from one OKAY read to the last cycle of the next
+  logic [31:0] hrdata_hold = '0;
+
   // The master is a clocked block rather than a waiting process, so that it
   // samples the bus before the edge's register updates.
   always @(posedge ahb_clk) begin : ahb_master
@@ -367,6 +370,7 @@ module aligner_tb;
 
     // Reset, with a synchronous release
     end else if (!ahb_rst_n) begin
+        hrdata_hold <= '0;
         if (address_valid && address_request.tag >= 0) begin
           ahb_status[address_request.tag] = RESP_LOST;
           ahb_check(address_request, RESP_LOST, '0);
@@ -389,6 +393,13 @@ module aligner_tb;
         end
 
     end else begin
+      // Read data hold, sampled before this edge's updates
+      if (data_valid && data_request.to_dut && hready && !data_request.write && !hresp)
+        hrdata_hold <= hrdata;
+      else if (hrdata !== hrdata_hold)
+        fail($sformatf("hrdata changed to 0x%08h outside the last cycle of an OKAY read, held 0x%08h",
+                       hrdata, hrdata_hold));
+
       // Response protocol of the block
       if (data_valid && data_request.to_dut) begin
         if (!hreadyout) begin
