@@ -19,10 +19,12 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins TopMetal1
 add_pdn_stripe  -grid core -layer Metal1    -width 0.44 -followpins
 add_pdn_stripe  -grid core -layer TopMetal1 -width 4.0  -spacing 26.24 -pitch 60.48 -offset 15.12
-# One column of cuts keeps each rail's via stack to about one track of
-# Metal2 and Metal4. A stack as wide as the TopMetal1 strap closes eight
-# vertical tracks under every strap, which the spine cannot spare.
-add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 1
+# Two columns of cuts keep each rail's via stack to about two tracks of
+# Metal2 and Metal4 and still meet the two-cut rule where the stack lands
+# on a Metal5 strap. A stack as wide as the TopMetal1 strap closes eight
+# vertical tracks under every strap. One column breaks the two-cut rule on
+# Via4 and TopVia1.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 
 # ----------------------------------------------------------------------------
 # Metal5 straps

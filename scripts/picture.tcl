@@ -10,4 +10,4 @@ foreach master {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist 
     read_lef $kit/sg13g2_sram/lef/$master.lef
 }
 read_def $::env(DEF)
-save_image -resolution 1.5 $::env(PNG)
+save_image -resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 1.5}] $::env(PNG)
