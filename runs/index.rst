@@ -12,6 +12,7 @@ Run    Stage reached                 Commit    WNS (ns)  TNS (ns)  Hold (ns)  Ov
 =====  ============================  ========  ========  ========  =========  ========  =====  ==========
 R01    synthesis                     18ec444   -1.24     -300.5    n/a        n/a       n/a    663,489
 R02    detailed placement            3c9ba0d   -0.403    -0.403    -0.57      307,331   n/a    948,859
+R03    mutants and coverage          ea4d5b0   n/a       n/a       n/a        n/a       n/a    n/a
 =====  ============================  ========  ========  ========  =========  ========  =====  ==========
 
 R01's slack is the synthesis estimate with ideal clocks and fan-out wires,
