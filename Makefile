@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile : aligner build from RTL through placement
+# Makefile : aligner build from RTL to GDS and sign-off
 # ============================================================================
 # A stage is redone only when the content of its inputs changes: each stage
 # depends on a stamp that holds a hash of its inputs and is rewritten only
@@ -23,8 +23,9 @@ SETUP       := flow/setup.tcl
 export BUILD_DIR := $(BUILD)
 export NETLIST   := $(BUILD)/1_synth.v
 
-.PHONY: all synth floorplan global-place place cts route check-floorplan check-placed check-floorplan-fails density \
-        check-flow ci-flow ci eqcheck signoff early picture tool-versions clean FORCE
+.PHONY: all synth floorplan global-place place cts route finish gds check-floorplan check-placed check-floorplan-fails density \
+        check-flow ci-flow ci eqcheck signoff signoff-timing checks checks-fail early picture final-picture congestion-map \
+        tool-versions clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -44,7 +45,10 @@ $(eval $(call stamp,synth,,$(FILE_LIST) $(RTL) tools/synth.tcl $(SDC)))
 $(eval $(call stamp,floorplan,$(BUILD)/1_synth.v,$(BUILD)/1_synth.v $(SETUP) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(SDC)))
 $(eval $(call stamp,global_place,$(BUILD)/2_floorplan.odb,$(BUILD)/2_floorplan.odb $(SETUP) flow/global_place.tcl flow/scan_stitch.tcl $(SDC)))
 $(eval $(call stamp,place,$(BUILD)/3_1_global_place.odb,$(BUILD)/3_1_global_place.odb $(SETUP) flow/detail_place.tcl $(SDC)))
-$(eval $(call stamp,cts,$(BUILD)/3_place.odb,$(BUILD)/3_place.odb $(SETUP) flow/cts.tcl $(SDC)))
+$(eval $(call stamp,cts,$(BUILD)/3_place.odb,$(BUILD)/3_place.odb $(SETUP) flow/cts.tcl flow/macro_tap.tcl flow/hold_shift.tcl $(SDC)))
+$(eval $(call stamp,route,$(BUILD)/4_cts.odb,$(BUILD)/4_cts.odb $(SETUP) flow/route.tcl $(SDC)))
+$(eval $(call stamp,finish,$(BUILD)/5_route.odb,$(BUILD)/5_route.odb $(SETUP) flow/finish.tcl $(SDC)))
+$(eval $(call stamp,gds,$(BUILD)/6_final.def,$(BUILD)/6_final.def scripts/merge_gds.py))
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -72,10 +76,25 @@ $(BUILD)/3_place.odb: $(STAMPS)/place.sha
 
 cts: $(BUILD)/4_cts.odb
 $(BUILD)/4_cts.odb: $(STAMPS)/cts.sha
-	$(LAYOUT_RUN) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/4_cts.log
+	$(LAYOUT_RUN) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/4_1_cts.log
+	$(LAYOUT_RUN) flow/hold_shift.tcl 2>&1 | tee $(BUILD)/logs/4_2_hold_shift.log
 
-route: $(BUILD)/4_cts.odb
-	$(LAYOUT_RUN) flow/route.tcl 2>&1 | tee $(BUILD)/logs/5_route.log
+# The router gets 8 threads and a wall-time limit, after which it stops with
+# its violations left.
+ROUTE_THREADS ?= 8
+ROUTE_SECONDS ?= 3600
+route: $(BUILD)/5_route.odb
+$(BUILD)/5_route.odb: $(STAMPS)/route.sha
+	ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_SECONDS=$(ROUTE_SECONDS) $(LAYOUT_RUN) flow/route.tcl 2>&1 | tee $(BUILD)/logs/5_route.log
+
+finish: $(BUILD)/6_final.def
+$(BUILD)/6_final.def: $(STAMPS)/finish.sha
+	$(LAYOUT_RUN) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/6_finish.log
+
+gds: $(BUILD)/6_final.gds
+$(BUILD)/6_final.gds: $(STAMPS)/gds.sha
+	klayout -zz -rd def_file=$(BUILD)/6_final.def -rd out=$@ -r scripts/merge_gds.py 2>&1 \
+	    | grep -v "No mapping for purpose" | tee $(BUILD)/logs/6_gds.log
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -130,14 +149,49 @@ eqcheck: $(BUILD)/3_1_global_place.odb
 early: $(BUILD)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.def
 
-signoff:
-	signoff run signoff/$(DESIGN).toml
+# The whole sign-off runs once per layout, the timing groups between layouts.
+signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.png
+	status=0; \
+	signoff run signoff/$(DESIGN).toml --out build/signoff-full -j 4 || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
+
+signoff-timing: $(BUILD)/6_final.def
+	signoff run signoff/$(DESIGN).toml --only slack,electrical,clocks --out build/signoff-timing
+
+# ----------------------------------------------------------------------------
+# Targets that the sign-off does not measure
+# ----------------------------------------------------------------------------
+checks: $(BUILD)/6_final.gds
+	scripts/run_steps.sh $(BUILD)/checks \
+	    hold_area="$(LAYOUT_RUN) scripts/hold_area.tcl" \
+	    clock_func_slow="CORNER=slow MODE=func $(LAYOUT_RUN) scripts/clock_tree.tcl" \
+	    clock_func_fast="CORNER=fast MODE=func $(LAYOUT_RUN) scripts/clock_tree.tcl" \
+	    clock_shift_slow="CORNER=slow MODE=shift $(LAYOUT_RUN) scripts/clock_tree.tcl" \
+	    clock_shift_fast="CORNER=fast MODE=shift $(LAYOUT_RUN) scripts/clock_tree.tcl" \
+	    top_metal2="$(PYTHON) scripts/top_metal2.py $(BUILD)/6_final.gds" \
+	    scan_shift="scripts/scan_shift.sh $(BUILD)/6_final.v $(BUILD)/checks/scan_shift"
+
+# Each check must fail on a bad input.
+checks-fail: $(BUILD)/6_final.gds
+	! HOLD_LIMIT=0.001 $(LAYOUT_RUN) scripts/hold_area.tcl
+	! ADVANCE_TARGET=2.0 CORNER=slow MODE=func $(LAYOUT_RUN) scripts/clock_tree.tcl
+	$(PYTHON) scripts/top_metal2.py --make-case $(BUILD)/checks/wide_lines.gds
+	! $(PYTHON) scripts/top_metal2.py $(BUILD)/checks/wide_lines.gds
+	! SCAN_BREAK=3 scripts/scan_shift.sh $(BUILD)/6_final.v $(BUILD)/checks/scan_shift_broken
 
 # ----------------------------------------------------------------------------
 # Pictures and versions
 # ----------------------------------------------------------------------------
 picture: $(BUILD)/3_place.odb
 	DEF=$(BUILD)/3_place.def PNG=$(BUILD)/3_place.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl
+
+final-picture: $(BUILD)/6_final.png
+$(BUILD)/6_final.png: $(BUILD)/6_final.def scripts/picture.tcl
+	DEF=$(BUILD)/6_final.def PNG=$@ RESOLUTION=3 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl
+
+congestion-map: $(BUILD)/5_route.odb
+	$(PYTHON) scripts/congestion_map.py $(BUILD)/5_1_congestion.rpt $(BUILD)/5_1_congestion.png --regions $(BUILD)/2_floorplan_regions.tcl
 
 tool-versions:
 	$(TOOL_VERSIONS)

@@ -114,7 +114,7 @@ proc lengthen_chain {macro_name} {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] ${macro_name}_clock_delay$number]
     $buffer setLocation {*}[[$block findInst ${macro_name}_clock_gate] getLocation]
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block ${macro_name}_clock_delay$number]
+    set net [odb::dbNet_create $block ${macro_name}_clock_delay${number}_out]
     $net setSigType CLOCK
     $first disconnect
     $first connect $net
