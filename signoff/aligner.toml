@@ -62,3 +62,45 @@ name     = "*"
 modes    = ["func"]
 driver   = "sg13g2_buf_4"
 load_ff  = 20
+
+# ---- Structure ----
+[[allow]]
+what   = "unread_input"
+names  = ["hburst", "hprot", "hmastlock", "htrans[0]"]
+reason = "AHB-Lite inputs that a register slave without bursts or protection needs not read; SEQ and NONSEQ are taken alike"
+
+# ---- Scan ----
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added by the layout flow after synthesis; the RTL declares the ports and ties the outputs low"
+
+# ---- Crossings ----
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_regs.u_bridge.ack", "u_ahb_regs.u_slave.req"]
+reason = "four-phase request and acknowledge levels of the register bridge, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset.stage"]
+modes  = ["func"]
+reason = "core reset port, asserted asynchronously and released through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.stage[1]"]
+modes  = ["func"]
+reason = "the core domain's reset, seen by the AHB half through a reset synchronizer of its own"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_regs.u_bridge.hold_error", "u_ahb_regs.u_bridge.hold_rdata"]
+reason = "read data and response, held by the core half from its acknowledge until the request falls, sampled by the AHB half after its acknowledge synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_regs.u_slave.hold_write", "u_ahb_regs.u_slave.hold_wdata", "u_ahb_regs.u_slave.hold_address"]
+reason = "address, write flag and write data, held by the AHB half from its request until the acknowledge, sampled by the core half after its request synchronizer"
