@@ -47,7 +47,8 @@ $(eval $(call stamp,global_place,$(BUILD)/2_floorplan.odb,$(BUILD)/2_floorplan.o
 $(eval $(call stamp,place,$(BUILD)/3_1_global_place.odb,$(BUILD)/3_1_global_place.odb $(SETUP) flow/detail_place.tcl $(SDC)))
 $(eval $(call stamp,cts,$(BUILD)/3_place.odb,$(BUILD)/3_place.odb $(SETUP) flow/cts.tcl flow/macro_tap.tcl flow/hold_shift.tcl $(SDC)))
 $(eval $(call stamp,route,$(BUILD)/4_cts.odb,$(BUILD)/4_cts.odb $(SETUP) flow/route.tcl $(SDC)))
-$(eval $(call stamp,finish,$(BUILD)/5_route.odb,$(BUILD)/5_route.odb $(SETUP) flow/finish.tcl $(SDC)))
+$(eval $(call stamp,repair,$(BUILD)/5_route.odb,$(BUILD)/5_route.odb $(SETUP) flow/routed_repair.tcl $(SDC)))
+$(eval $(call stamp,finish,$(BUILD)/5_2_repaired.odb,$(BUILD)/5_2_repaired.odb $(SETUP) flow/finish.tcl $(SDC)))
 $(eval $(call stamp,gds,$(BUILD)/6_final.def,$(BUILD)/6_final.def scripts/merge_gds.py))
 
 # ----------------------------------------------------------------------------
@@ -86,6 +87,9 @@ ROUTE_SECONDS ?= 3600
 route: $(BUILD)/5_route.odb
 $(BUILD)/5_route.odb: $(STAMPS)/route.sha
 	ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_SECONDS=$(ROUTE_SECONDS) $(LAYOUT_RUN) flow/route.tcl 2>&1 | tee $(BUILD)/logs/5_route.log
+
+$(BUILD)/5_2_repaired.odb: $(STAMPS)/repair.sha
+	ROUTE_THREADS=$(ROUTE_THREADS) $(LAYOUT_RUN) flow/routed_repair.tcl 2>&1 | tee $(BUILD)/logs/5_2_repair.log
 
 finish: $(BUILD)/6_final.def
 $(BUILD)/6_final.def: $(STAMPS)/finish.sha

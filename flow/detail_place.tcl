@@ -14,6 +14,9 @@ set_dont_use $dont_use_cells
 # ----------------------------------------------------------------------------
 # repair_design also builds the buffer tree of the scan enable, which reaches
 # every flop.
+# Sign-off wants a buffer at every port that switches, so that the port's
+# load and drive do not reach into the logic.
+buffer_ports
 estimate_parasitics -placement
 repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tielo/L_LO]
 repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tiehi/L_HI]

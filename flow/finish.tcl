@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_2_repaired.odb
 set ::clock_tree_built 1
 read_sdc $sdc_dir/func.sdc
 source $platform/setRC.tcl

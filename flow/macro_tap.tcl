@@ -83,8 +83,9 @@ foreach inst [$block getInsts] {
 }
 
 # A tap with room under the fanout limit that arrives at least 50 ps before
-# the target, near the target and near the pins: 100 um of wire count as
-# much as 50 ps. Buffers between the tap and the gate copy make up the rest.
+# the target, near the target and near the pins: 50 um of wire count as
+# much as 50 ps, since a long wire also costs slew. Buffers between the tap
+# and the gate copy make up the rest.
 proc choose_tap {target pin_x pin_y} {
     set best NULL
     set best_cost 1e9
@@ -93,7 +94,7 @@ proc choose_tap {target pin_x pin_y} {
         set net [[ord::get_db_block] findNet $net_name]
         if {$net eq "NULL" || [llength [$net getITerms]] > 8 || $arrival > $target - 0.05} continue
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        set cost [expr {($target - $arrival) / 0.05 + $distance / 100.0}]
+        set cost [expr {($target - $arrival) / 0.05 + $distance / 50.0}]
         if {$cost < $best_cost} {
             set best_cost $cost
             set best $net
@@ -103,7 +104,8 @@ proc choose_tap {target pin_x pin_y} {
 }
 
 # Delay chain from the tap to a gate copy, one buffer at its tap end more
-# or less.
+# or less. The last buffer stays, so that a strong cell next to the gate
+# copy drives its clock pin.
 proc lengthen_chain {macro_name} {
     set block [ord::get_db_block]
     set gate_clock [[$block findInst ${macro_name}_clock_gate] findITerm CLK]
@@ -111,7 +113,7 @@ proc lengthen_chain {macro_name} {
     set first [expr {[llength $chain] ? [[lindex $chain 0] findITerm A] : $gate_clock}]
     set tap [$first getNet]
     set number [incr ::delay_buffers]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] ${macro_name}_clock_delay$number]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${macro_name}_clock_delay$number]
     $buffer setLocation {*}[[$block findInst ${macro_name}_clock_gate] getLocation]
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block ${macro_name}_clock_delay${number}_out]
@@ -126,7 +128,7 @@ proc lengthen_chain {macro_name} {
 proc shorten_chain {macro_name} {
     set block [ord::get_db_block]
     set chain [dict get $::chains $macro_name]
-    if {![llength $chain]} { return 0 }
+    if {[llength $chain] <= 1} { return 0 }
     set buffer [lindex $chain 0]
     set tap [[$buffer findITerm A] getNet]
     set net [[$buffer findITerm X] getNet]
@@ -165,7 +167,7 @@ dict for {macro_name iterms} $macro_pins {
     set pin_x [expr {$sum_x / [llength $iterms] / $dbu}]
     set pin_y [expr {$sum_y / [llength $iterms] / $dbu}]
 
-    set best [choose_tap $target $pin_x $pin_y]
+    set best [choose_tap [expr {$target - 0.12}] $pin_x $pin_y]
     if {$best eq "NULL"} { error "no tap for $macro_name" }
 
     set copy [odb::dbInst_create $block $gate_master ${macro_name}_clock_gate]
@@ -194,6 +196,7 @@ dict for {macro_name iterms} $macro_pins {
         }
     }
     dict set chains $macro_name {}
+    lengthen_chain $macro_name
     puts [format "macro tap: %s from %s, target arrival %.3f ns" $macro_name [$best getName] $target]
 }
 

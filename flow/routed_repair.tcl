@@ -1,0 +1,31 @@
+# ============================================================================
+# routed_repair.tcl : setup, hold and slew repair on extracted parasitics
+# ============================================================================
+# Detours of the router lengthen some nets well past the placement estimate,
+# and the SRAM inputs lose hold where the early tap came out later than
+# planned. The margins cover the difference between the router's quick
+# extraction and the sign-off extraction (0.26 ns on the worst setup path).
+
+set timing_corners {
+    slow {slow_1p08V_125C slow_1p08V_125C}
+    fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $build_dir/5_route.odb
+set ::clock_tree_built 1
+read_sdc $sdc_dir/func.sdc
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+set_thread_count $::env(ROUTE_THREADS)
+
+# Sign-off holds the scan enable and the test mode to the slew limit in every
+# mode, though case analysis keeps them constant in each, so the repair sees
+# them free.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+repair_routed_timing -setup_margin 0.3 -hold_margin 0.1 \
+    -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+
+write_db  $build_dir/5_2_repaired.odb
+write_def $build_dir/5_2_repaired.def
