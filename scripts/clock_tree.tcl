@@ -20,7 +20,7 @@ read_db $build_dir/6_final.odb
 set ::clock_tree_built 1
 read_sdc $sdc_dir/$mode.sdc
 source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 # ----------------------------------------------------------------------------
 # Register arrivals by clock
