@@ -24,6 +24,10 @@ set_thread_count $::env(ROUTE_THREADS)
 # them free.
 unset_case_analysis [get_ports {scan_en test_mode}]
 
+# The repair's quick extraction read some long nets 0.9 ns below sign-off's
+# slew, so it aims at 0.7 ns against the limit of 1.0 ns.
+set_max_transition 0.7 [current_design]
+
 repair_routed_timing -setup_margin 0.3 -hold_margin 0.1 \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 
