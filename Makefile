@@ -133,7 +133,7 @@ ci-flow: check-flow check-floorplan eqcheck
 ci:
 	scripts/run_steps.sh $(BUILD)/ci \
 	    model="$(PYTHON) -m pytest -q model && $(PYTHON) -m model.gen_vectors --check" \
-	    signoff-function="signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD)/signoff-ci" \
+	    signoff-function="signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci" \
 	    xcheck="$(XCHECK_RUN)" \
 	    flow="$(MAKE) ci-flow" \
 	    floorplan-check-fails="$(MAKE) check-floorplan-fails" \
