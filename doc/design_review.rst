@@ -31,14 +31,14 @@ DR-4   medium    A median in bin 0 gives a zero scale and a division by      Sca
                  zero in the reciprocal.                                     programmable floor that acts as at least 1.                  1,025 errors in bin 0
 DR-5   high      A registered ready delivers each update twice; registered   Handshake inputs feed the logic directly; ``upd_valid``      ``test=workload`` (``upd_ready`` held high),
                  valids accept a beat and a sample in one cycle.             falls after the transfer; a beat goes before a sample.       ``test=backpressure``
-DR-6   medium    The sizing rule could pick 3, 4 or 8 cells, which miss      ``MAC_CELLS`` is chosen from 5, 6 and 7 only.                first synthesis record in runs/,
+DR-6   medium    The sizing rule could pick 3, 4 or 8 cells, which miss      ``MAC_CELLS`` is chosen from 5, 6 and 7 only.                run R01 (first synthesis),
                  the throughput or add cells for nothing.                                                                                 ``FIGURE iteration_cycles`` of ``test=workload``
-DR-7   high      The spine and C1 held nearly all the logic at about 85%     65% budget per region, solver reads in place, units moved    region density report of the first placement
-                 starting density.                                           to C0 and C2.                                                (runs/)
+DR-7   high      The spine and C1 held nearly all the logic at about 85%     65% budget per region, solver reads in place, units moved    region density of each placement,
+                 starting density.                                           to C0 and C2.                                                runs R02 and R04
 DR-8   medium    The band table left no room for halos or smaller macros.    Band heights and spine width computed from the LEF sizes,    floorplan check in CI
                                                                              the halos and the outline.
 DR-9   low       Macro input hold was understated (1.38 ns address, 1.22     Figures corrected; one or two delay cells expected on each   hold slack and hold-buffer area after the
-                 ns data at the slow corner).                                macro input.                                                 first route (runs/)
+                 ns data at the slow corner).                                macro input.                                                 tree and the route, runs R05 and R06
 DR-10  low       A read that meets a write to its own bin on the two-port    Forwarding of the two preceding writes; such a read is       every bench run, with the histogram macro's
                  histogram returns undefined data.                           never used.                                                  model returning random data on a collision
 =====  ========  ==========================================================  ===========================================================  ==============================================
