@@ -82,5 +82,11 @@ Clocks group                passed       failed       not run      passed
 Hold-buffer area            0.39%        0.56%        0.46%        0.46%
 ==========================  ===========  ===========  ===========  ===========
 
-Not run on R2 to R4: the drc, lvs, gatesim and mutant checks (R4 had the
-timing groups and the logic checks only).
+The power and IR-drop checks on R4 read::
+
+    pass total: 53.48 mW on the run test=workload, mode func, corner typ_1p20V_25C
+    pass drop/VDD: 0.27283 % (at most 3), 3.27 mV at clkbuf_0__001675_ (1372.08, 332.132)
+    pass drop/VSS: 0.12767 % (at most 3), 1.53 mV at clkbuf_leaf_2_core_clk (1375.16, 442.562)
+
+Not run on R2 to R4: the drc, lvs, gatesim and mutant checks. R4 had the
+timing groups, the logic checks, power and IR drop.
