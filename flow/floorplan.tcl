@@ -167,8 +167,14 @@ place_at $q3_hi $east_x  $r4_bottom MY
 # ----------------------------------------------------------------------------
 # Keep-outs
 # ----------------------------------------------------------------------------
-# Row pieces shorter than the TopMetal1 pitch would get rails with no strap.
-cut_rows -halo_width_x $side_halo -halo_width_y $side_halo -row_min_width 64
+# The macros' wells reach their edges and every row holds at least filler
+# cells, whose NWell reaches past the row. Rows therefore stop where the
+# widest of the well rules is met, even under a blockage. Row pieces shorter
+# than the TopMetal1 pitch would get rails with no strap.
+set well_clearance [tcl::mathfunc::max {*}[dict values $well_rules]]
+set row_halo_x     [expr {max($side_halo, $well_clearance + $nwell_overhang_x)}]
+set row_halo_y     [expr {max($side_halo, $well_clearance + $nwell_overhang_y)}]
+cut_rows -halo_width_x $row_halo_x -halo_width_y $row_halo_y -row_min_width 64
 
 # A hard blockage covers each macro's pin halo and a thin ring on its other
 # edges, the back gaps, and the pockets above the shorter error banks.

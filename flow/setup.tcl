@@ -65,6 +65,12 @@ set side_halo          1.0
 set back_gap           3.78
 set macro_spacing      4.8
 
+# PWell widths between wells of different nets (NW.b1, NBL.d, NBL.c), and
+# how far a cell's NWell reaches past its outline at the side and at the top
+set well_rules         {NW.b1 1.8 NBL.d 2.2 NBL.c 3.2}
+set nwell_overhang_x   0.24
+set nwell_overhang_y   0.39
+
 # Routing layers
 set signal_layers      Metal2-Metal5
 set clock_layers       Metal2-Metal5
