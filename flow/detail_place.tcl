@@ -18,6 +18,7 @@ set_dont_use $dont_use_cells
 # load and drive do not reach into the logic.
 buffer_ports
 estimate_parasitics -placement
+unset_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_tie*"] -filter "direction == output"]]
 repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tielo/L_LO]
 repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tiehi/L_HI]
 repair_design

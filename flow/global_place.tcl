@@ -9,6 +9,12 @@ read_sdc $sdc_dir/func.sdc
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 
+# The timing-driven mode buffers the two tie nets, which hold the reset pins
+# of every unreset register high, into trees that cross the macro rows. They
+# stay whole here and get a tie cell per load in detailed placement.
+set tie_nets [get_nets -of_objects [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_tie*"] -filter "direction == output"]]
+set_dont_touch $tie_nets
+
 global_placement -density $place_density -timing_driven
 
 # ----------------------------------------------------------------------------
