@@ -47,7 +47,7 @@ $(eval $(call stamp,global_place,$(BUILD)/2_floorplan.odb,$(BUILD)/2_floorplan.o
 $(eval $(call stamp,place,$(BUILD)/3_1_global_place.odb,$(BUILD)/3_1_global_place.odb $(SETUP) flow/detail_place.tcl $(SDC)))
 $(eval $(call stamp,cts,$(BUILD)/3_place.odb,$(BUILD)/3_place.odb $(SETUP) flow/cts.tcl flow/macro_tap.tcl flow/hold_shift.tcl $(SDC)))
 $(eval $(call stamp,route,$(BUILD)/4_cts.odb,$(BUILD)/4_cts.odb $(SETUP) flow/route.tcl $(SDC)))
-$(eval $(call stamp,repair,$(BUILD)/5_route.odb,$(BUILD)/5_route.odb $(SETUP) flow/routed_repair.tcl $(SDC)))
+$(eval $(call stamp,repair,$(BUILD)/5_route.odb,$(BUILD)/5_route.odb $(SETUP) flow/routed_repair.tcl flow/macro_retap.tcl tools/route_edits.tcl $(SDC)))
 $(eval $(call stamp,finish,$(BUILD)/5_2_repaired.odb,$(BUILD)/5_2_repaired.odb $(SETUP) flow/finish.tcl $(SDC)))
 $(eval $(call stamp,gds,$(BUILD)/6_final.def,$(BUILD)/6_final.def scripts/merge_gds.py))
 

@@ -24,6 +24,16 @@ set_thread_count $::env(ROUTE_THREADS)
 # them free.
 unset_case_analysis [get_ports {scan_en test_mode}]
 
+# ----------------------------------------------------------------------------
+# SRAM delay chains
+# ----------------------------------------------------------------------------
+# Tuned ahead of the repair, which then mends the hold and setup that a
+# moved SRAM clock changes.
+source [file join [file dirname [info script]] macro_retap.tcl]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
 # The repair's quick extraction read some long nets 0.9 ns below sign-off's
 # slew, so it aims at 0.7 ns against the limit of 1.0 ns.
 set_max_transition 0.7 [current_design]
