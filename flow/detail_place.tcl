@@ -16,6 +16,12 @@ set_dont_use $dont_use_cells
 # every flop.
 # Sign-off wants a buffer at every port that switches, so that the port's
 # load and drive do not reach into the logic.
+# Timing-driven global placement buffers some port nets itself. Such a
+# buffer keeps buffer_ports off its port, and a later repair may remove it,
+# which leaves the port on logic, so these go first.
+set port_nets   [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
+set port_buffers [get_cells -of_objects [get_pins -of_objects $port_nets] -filter "ref_name =~ sg13g2_buf_*"]
+remove_buffers $port_buffers
 buffer_ports
 estimate_parasitics -placement
 unset_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_tie*"] -filter "direction == output"]]
