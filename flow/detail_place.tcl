@@ -19,7 +19,7 @@ set_dont_use $dont_use_cells
 # Timing-driven global placement buffers some port nets itself. Such a
 # buffer keeps buffer_ports off its port, and a later repair may remove it,
 # which leaves the port on logic, so these go first.
-set port_nets   [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
+set port_nets    [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
 set port_buffers [get_cells -of_objects [get_pins -of_objects $port_nets] -filter "ref_name =~ sg13g2_buf_*"]
 remove_buffers $port_buffers
 buffer_ports
