@@ -17,6 +17,7 @@ R04    global route, scan reordered  1ff2fe1   n/a       n/a       n/a        26
 R05    clock tree                    aa389c7   n/a       n/a       n/a        29,673    n/a    n/a
 R06    routed R1b, whole sign-off    94e2cf2   -0.193    -0.595    -0.055     29,673    598    n/a
 R06    routed R4, timing sign-off    4f5f79f   0.284     0         0.037      n/a       n/a    978,317
+R07    routed R6, whole sign-off     14721d8   0.334     0         0.046      n/a       3,503  978,303
 =====  ============================  ========  ========  ========  =========  ========  =====  ==========
 
 DRC counts the kit deck's markers. R06's area is the cell area that the
