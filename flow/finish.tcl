@@ -10,6 +10,10 @@ read_sdc $sdc_dir/func.sdc
 source $platform/setRC.tcl
 
 # Fill cells and antenna diodes join the supply nets.
+# The repair after routing moves and removes cells among the fill cells, and
+# a site left empty breaks the NWell notch rule (NW.b), so the gaps are
+# filled again.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 check_antennas -report_file $build_dir/6_antenna.rpt
