@@ -92,8 +92,9 @@ but drc, electrical and record::
     record      runs/signoff.csv has no row for aligner: run once with --record, and commit it
 
 The well markers of R1b are gone. The new NW.b and pSD.b markers are notches
-of the same net, where the rows cut for the well clearance end short of each
-other; their cause has not been read yet. The sign-off figures of R6 are
+of the same net at single sites that the routed repair and the SRAM chain
+edits leave empty. The finishing stage now places fill cells again after
+those edits (57,874 on R8, commit 5d3891b); the DRC has not been rerun. The sign-off figures of R6 are
 given in the following table.
 
 =====================  ==========  ==========  ==========
@@ -107,4 +108,7 @@ hold WNS, shift        0.146 ns    0.086 ns    0.046 ns
 
 Power is 53.9 mW on the workload at the typical corner, the static IR drop
 0.16% of the supply, the cell area 978,303 um2 and the router violations 0.
-R7 and R8 (flow commits c2ec293 and dffe8cc) were not taken through sign-off.
+R7 and R8 (flow commits c2ec293, dffe8cc and 5d3891b) were not taken
+through sign-off. The project's checks (``make checks``) passed all seven
+steps on both, with hold buffers at 0.51% and 0.60% of the cell area and
+the SRAM advance at 0.47 to 0.59 ns.
