@@ -15,3 +15,9 @@ proc edits_route {extract_args} {
 proc edits_close {} {
     global_route -end_incremental
 }
+
+# Repairs setup, hold and limits on extracted routed wires
+proc repair_on_routed_wires {setup_margin hold_margin extract_args} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args $extract_args
+}
