@@ -24,7 +24,7 @@ export BUILD_DIR := $(BUILD)
 export NETLIST   := $(BUILD)/1_synth.v
 
 .PHONY: all synth floorplan global-place place cts route finish gds check-floorplan check-placed check-floorplan-fails density \
-        check-flow ci-flow ci eqcheck signoff signoff-timing checks checks-fail early picture final-picture congestion-map \
+        check-flow ci-flow ci equivalence signoff signoff-timing checks checks-fail early picture final-picture congestion-map \
         tool-versions clean FORCE
 .DELETE_ON_ERROR:
 
@@ -127,7 +127,7 @@ check-flow: $(BUILD)/3_1_global_place.odb
 	    ! grep -iE "warning.*(not found|no match|matches nothing|empty)" $(BUILD)/logs/check_flow_$$mode.log || exit 1; \
 	done
 
-ci-flow: check-flow check-floorplan eqcheck
+ci-flow: check-flow check-floorplan equivalence
 
 # Every step runs even after a failure, and the last line counts them.
 ci:
@@ -144,8 +144,8 @@ ci:
 # ----------------------------------------------------------------------------
 # The checker refuses linked paths and inputs in its own folder, so it runs
 # in the real build folder with its inputs one level down.
-eqcheck: $(BUILD)/3_1_global_place.odb
-	$(call EQUIV_STEPS,$(realpath $(BUILD))/eqcheck,$(BUILD)/3_1_global_place.v,$(BUILD)/stages)
+equivalence: $(BUILD)/3_1_global_place.odb
+	$(call EQUIV_STEPS,$(realpath $(BUILD))/equivalence,$(BUILD)/3_1_global_place.v,$(BUILD)/stages)
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -61,8 +61,7 @@ source [file join [file dirname [info script]] macro_retap.tcl]
 # slew, so it aims at 0.7 ns against the limit of 1.0 ns.
 set_max_transition 0.7 [current_design]
 
-repair_routed_timing -setup_margin 0.3 -hold_margin 0.1 \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+repair_on_routed_wires 0.3 0.1 [list -ext_model_file $platform/rcx_patterns.rules]
 
 write_db  $build_dir/5_2_repaired.odb
 write_def $build_dir/5_2_repaired.def
