@@ -66,3 +66,15 @@ load_ff = 20
 [[goal]]
 figure = "bench_iteration_cycles"
 max = 15500
+
+# Outline fixed at RTL freeze: 858,353 um2 of standard cells entering
+# placement at 56% starting utilization, plus 1,559,020 um2 of macros, at 1.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 3170000
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.45
+max = 1.55
