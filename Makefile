@@ -24,7 +24,7 @@ export BUILD_DIR := $(BUILD)
 export NETLIST   := $(BUILD)/1_synth.v
 
 .PHONY: all synth floorplan global-place place cts route finish gds check-floorplan check-placed check-floorplan-fails density \
-        check-flow ci-flow ci equivalence signoff signoff-timing checks checks-fail early picture final-picture congestion-map \
+        check-flow ci-flow ci equivalence equivalence-fails signoff signoff-timing checks checks-fail early picture final-picture congestion-map \
         tool-versions clean FORCE
 .DELETE_ON_ERROR:
 
@@ -137,6 +137,7 @@ ci:
 	    xcheck="$(XCHECK_RUN)" \
 	    flow="$(MAKE) ci-flow" \
 	    floorplan-check-fails="$(MAKE) check-floorplan-fails" \
+	    equivalence-fails="$(MAKE) equivalence-fails" \
 	    early="signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_1_global_place.def --out $(BUILD)/signoff-early"
 
 # ----------------------------------------------------------------------------
@@ -146,6 +147,12 @@ ci:
 # in the real build folder with its inputs one level down.
 equivalence: $(BUILD)/3_1_global_place.odb
 	$(call EQUIV_STEPS,$(realpath $(BUILD))/equivalence,$(BUILD)/3_1_global_place.v,$(BUILD)/stages)
+
+# A copy of the netlist with the driver of smp_ready inverted must be found
+# unequal.
+equivalence-fails: $(BUILD)/3_1_global_place.odb
+	$(PYTHON) scripts/invert_port.py smp_ready $(BUILD)/3_1_global_place.v > $(BUILD)/3_1_global_place_inverted.v
+	$(call EQUIV_DIFFERS,$(realpath $(BUILD))/equivalence_fails,$(BUILD)/3_1_global_place_inverted.v,$(BUILD)/stages)
 
 # ----------------------------------------------------------------------------
 # Sign-off
