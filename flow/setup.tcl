@@ -56,10 +56,14 @@ if {[info exists ::timing_corners]} {
 # Settings by stage
 # ----------------------------------------------------------------------------
 # Floorplan
-set start_utilization  0.56
-set aspect_ratio       1.5
+# Outline frozen at RTL freeze (Block Specification, section 7): 4,484 sites
+# by 380 rows, which gives a starting utilization of 56.0% for the frozen
+# netlist.
+set core_width         2152.32
+set core_height        1436.40
 set core_margin_x      10.08
 set core_margin_y      11.34
+set min_utilization    0.56
 set pin_halo           6.0
 set side_halo          1.0
 set back_gap           3.78

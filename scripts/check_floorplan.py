@@ -16,8 +16,8 @@ from layout_read import read_def, read_macros, read_regions, read_tcl_settings
 
 # Targets of the Block Specification, section 7
 UTILIZATION = 0.56
-ASPECT = 1.5
-TOLERANCE = 0.01
+ASPECT = (1.45, 1.55)
+GRID_TOLERANCE = 0.001
 LEGAL_ORIENTS = {"N", "S", "FN", "FS"}
 PINS_SOUTH = {"N", "FN"}
 MACRO_COUNTS = {
@@ -62,14 +62,24 @@ def layer_range(text):
     return int(low.replace("Metal", "")), int(high.replace("Metal", ""))
 
 
-def check_outline(report, figures, die):
+def check_outline(report, figures, die, settings):
     core = figures["core"]
     width, height = core[2] - core[0], core[3] - core[1]
     utilization = figures["std_area"] / (width * height - figures["macro_area"])
-    report.check(abs(utilization - UTILIZATION) <= TOLERANCE,
-                 f"starting utilization {100 * utilization:.1f}%, target {100 * UTILIZATION:.0f}%")
-    report.check(abs(width / height - ASPECT) <= 0.02 * ASPECT,
-                 f"core {width:.1f} x {height:.1f} um is not a landscape {ASPECT}:1 rectangle")
+    print(f"core {width:.2f} x {height:.2f} um, die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, "
+          f"starting utilization {100 * utilization:.2f}%")
+    report.check(utilization >= UTILIZATION,
+                 f"starting utilization {100 * utilization:.2f}% is below {100 * UTILIZATION:.1f}%")
+    frozen = (float(settings["core_width"]), float(settings["core_height"]))
+    report.check(abs(width - frozen[0]) <= GRID_TOLERANCE and abs(height - frozen[1]) <= GRID_TOLERANCE,
+                 f"core {width:.2f} x {height:.2f} um differs from the frozen {frozen[0]:.2f} x {frozen[1]:.2f} um")
+    margins = (float(settings["core_margin_x"]), float(settings["core_margin_y"]))
+    die_frozen = (frozen[0] + 2 * margins[0], frozen[1] + 2 * margins[1])
+    die_size = (die[2] - die[0], die[3] - die[1])
+    report.check(abs(die_size[0] - die_frozen[0]) <= GRID_TOLERANCE and abs(die_size[1] - die_frozen[1]) <= GRID_TOLERANCE,
+                 f"die {die_size[0]:.2f} x {die_size[1]:.2f} um differs from the frozen {die_frozen[0]:.2f} x {die_frozen[1]:.2f} um")
+    report.check(ASPECT[0] <= die_size[0] / die_size[1] <= ASPECT[1],
+                 f"die aspect ratio {die_size[0] / die_size[1]:.3f} lies outside {ASPECT[0]} to {ASPECT[1]}")
     report.check(die[0] <= core[0] and die[1] <= core[1] and die[2] >= core[2] and die[3] >= core[3],
                  "core lies outside the die")
     return core
@@ -250,7 +260,7 @@ def main():
     masters = read_macros()
     report = Report()
 
-    core = check_outline(report, figures, layout["die"])
+    core = check_outline(report, figures, layout["die"], settings)
     boxes = check_macros(report, layout, masters, core, settings, regions)
     check_keep_outs(report, layout, masters, boxes, arguments.legal, core)
     check_pins(report, layout, layout["die"], settings)
