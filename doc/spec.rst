@@ -377,16 +377,32 @@ Full scan uses eight chains. Chains 0 to 6 are on ``core_clk`` and chain 7 on
 7.1 Outline
 -----------
 
-The outline is a landscape rectangle of 1.5:1. The starting utilization is the
-standard-cell area of the netlist that enters placement (scan flops in, no
-tree or repair buffers) over the core area less the macro footprints. At 56%
-the core area is::
+The outline is a landscape rectangle of about 1.5:1. The starting utilization
+is the standard-cell area of the netlist that enters placement (scan flops in,
+no tree or repair buffers) over the core area less the macro footprints, and
+it must be at least 56%. The core therefore holds at most::
 
     A_core = A_macro + A_std / 0.56
     A_macro = 8 * 784.48 * 191.34 + 4 * 236.8 * 191.34 + 2 * 402.61 * 219.77
-            = 1,558,749 um2
+            = 1,559,020 um2
+    A_std   = 858,353 um2 (frozen netlist, RTL 64c40d6)
+    A_core <= 3,091,793 um2
 
-The outline is fixed at RTL freeze from the measured ``A_std``.
+The core is built from 0.48 um sites and 3.78 um rows. With 380 rows
+(1,436.40 um, which a 1.5:1 core of that area needs), the width is rounded
+down to 4,484 sites. The outline is frozen at these numbers and the flow no
+longer sizes it from the netlist. The margins of 10.08 um and 11.34 um carry
+the power ring. The figures are given in the following table.
+
+==========================  ======================  ==========================
+Figure                      Value                   Limit
+==========================  ======================  ==========================
+Core                        2,152.32 x 1,436.40 um  sites and rows
+Die                         2,172.48 x 1,459.08 um
+Die area                    3,169,802 um2           at most 3,170,000 um2
+Die aspect ratio            1.489                   1.45 to 1.55
+Starting utilization        56.01%                  at least 56.0%
+==========================  ======================  ==========================
 
 7.2 Bands
 ---------
@@ -463,5 +479,12 @@ points to every region.
 ``MAC_CELLS`` is set once, after the first synthesis, to the value of 5, 6 or 7
 whose cell count comes nearest 32,000. Below 5 an iteration cannot meet
 15,500 cycles, and 8 runs at the rate of 7. If 5 is already above 32,000, it
-stays at 5 and the planned size is corrected. The choice is recorded in
-runs/.
+stays at 5 and the planned size is corrected.
+
+The first synthesis gave 47,944 cells at 5, and the frozen RTL gives 48,527
+cells (7,473 registers), so ``MAC_CELLS`` is 5, the smallest count that meets
+15,500 cycles, and the planned size is corrected to about 48,500 cells. The
+requirements' figure of about 32,000 was an estimate made before trial
+synthesis. The cell count in the sign-off limits (64,000) is a ceiling for the
+size check, which judges the synthesized cells against 1.5 times it, and not
+the plan. The choice is recorded in runs/ (run R01).

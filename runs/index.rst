@@ -15,13 +15,13 @@ R02    detailed placement            3c9ba0d   -0.403    -0.403    -0.57      30
 R03    mutants and coverage          ea4d5b0   n/a       n/a       n/a        n/a       n/a    n/a
 R04    global route, scan reordered  1ff2fe1   n/a       n/a       n/a        26,632    n/a    n/a
 R05    clock tree                    aa389c7   n/a       n/a       n/a        29,673    n/a    n/a
-R06    routed R1b, whole sign-off    94e2cf2   -0.193    -0.595    -0.055     29,673    598    n/a
-R06    routed R4, timing sign-off    4f5f79f   0.284     0         0.037      n/a       n/a    978,317
-R07    routed R6, whole sign-off     14721d8   0.334     0         0.046      n/a       3,503  978,303
+R06    routed L1b, whole sign-off    94e2cf2   -0.193    -0.595    -0.055     29,673    598    n/a
+R06    routed L4, timing sign-off    4f5f79f   0.284     0         0.037      n/a       n/a    978,317
+R07    routed L6, whole sign-off     14721d8   0.334     0         0.046      n/a       3,503  978,303
 =====  ============================  ========  ========  ========  =========  ========  =====  ==========
 
 DRC counts the kit deck's markers. R06's area is the cell area that the
-hold-buffer check read on layout R3, whose netlist R4 changes only by its
+hold-buffer check read on layout L3, whose netlist L4 changes only by its
 slew repair. R01's slack is the synthesis estimate with ideal clocks and fan-out wires,
 before any repair, and its area excludes buffers and inverters. R02's hold is
 before the clock tree.

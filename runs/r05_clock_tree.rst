@@ -35,10 +35,10 @@ Measured on the routed block
 ============================
 
 The project's clock check reads the extracted layout otherwise, as given in
-the following table for the first routed layout and for layout R3 of run R06.
+the following table for the first routed layout and for layout L3 of run R06.
 
 ======================  ==================  ==================  ==================  ==================
-Figure                  R1b slow            R1b fast            R3 slow             R3 fast
+Figure                  L1b slow            L1b fast            L3 slow             L3 fast
 ======================  ==================  ==================  ==================  ==================
 core_clk insertion      1.748 to 2.390 ns   not kept            1.782 to 2.295 ns   0.753 to 1.122 ns
 core_clk skew           0.642 ns            not kept            0.513 ns            0.370 ns
