@@ -1,6 +1,6 @@
-=============
+=========
 Run Table
-=============
+=========
 
 Each run that decided something has a record in this folder. The figures are
 those of the slow corner in mode ``func`` unless a column says otherwise. WNS
@@ -16,11 +16,14 @@ R03    mutants and coverage          ea4d5b0   n/a       n/a       n/a        n/
 R04    global route, scan reordered  1ff2fe1   n/a       n/a       n/a        26,632    n/a    n/a
 R05    clock tree                    aa389c7   n/a       n/a       n/a        29,673    n/a    n/a
 R06    routed L1b, whole sign-off    94e2cf2   -0.193    -0.595    -0.055     29,673    598    n/a
-R06    routed L4, timing sign-off    4f5f79f   0.284     0         0.037      n/a       n/a    978,317
-R07    routed L6, whole sign-off     14721d8   0.334     0         0.046      n/a       3,503  978,303
+R07    routed L4, timing sign-off    4f5f79f   0.284     0         0.037      n/a       n/a    978,317
+R08    routed L6, whole sign-off     14721d8   0.334     0         0.046      n/a       3,503  978,303
 =====  ============================  ========  ========  ========  =========  ========  =====  ==========
 
-DRC counts the kit deck's markers. R06's area is the cell area that the
+Runs are numbered R01 upwards and layouts L1 upwards, so that a run names
+the layout that it read. The records of R06 and R07 share one file, as do
+the layouts L1 to L4 that they compare. DRC counts the kit deck's markers.
+R07's area is the cell area that the
 hold-buffer check read on layout L3, whose netlist L4 changes only by its
 slew repair. R01's slack is the synthesis estimate with ideal clocks and fan-out wires,
 before any repair, and its area excludes buffers and inverters. R02's hold is
