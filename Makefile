@@ -209,3 +209,96 @@ tool-versions:
 
 clean:
 	rm -rf $(BUILD)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Views of the routed block for chip integration. They are written from the
+# final database as it stands, so that a copy of it in its own folder serves
+# too, and the GDS view links to the final GDS.
+VIEWS        := $(BUILD)/views
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_FILES   := $(VIEWS)/aligner.gds $(VIEWS)/aligner.lef $(VIEWS)/aligner.v $(VIEWS)/aligner_power.v \
+                $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/aligner_$(corner).lib $(VIEWS)/aligner_$(corner).spef) \
+                $(VIEWS)/aligner_func.sdc $(VIEWS)/aligner_shift.sdc
+FINAL_DB     := $(BUILD)/6_final.odb
+
+.PHONY: views views-check views-check-fails
+
+views: $(VIEW_FILES)
+
+$(VIEWS)/aligner.gds: $(FINAL_DB)
+	@mkdir -p $(@D)
+	test -s $(BUILD)/6_final.gds
+	ln -sfn ../6_final.gds $@
+
+$(VIEWS)/aligner.v: $(BUILD)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/aligner_power.v: $(BUILD)/6_final_power.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/aligner.lef: $(FINAL_DB) flow/views_lef.tcl $(SETUP)
+	@mkdir -p $(@D) $(BUILD)/logs
+	$(LAYOUT_RUN) flow/views_lef.tcl 2>&1 | tee $(BUILD)/logs/views_lef.log
+
+# Extracted as sign-off extracts, from the DEF with the kit's rules and the
+# technology LEF's via resistance, and scaled to the slow and fast corners.
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/aligner_$(corner).spef) &: $(FINAL_DB) flow/views_spef.tcl $(SETUP)
+	@mkdir -p $(@D) $(BUILD)/logs
+	openroad -no_splash -no_init -threads $(THREADS) -exit flow/views_spef.tcl 2>&1 | tee $(BUILD)/logs/views_spef.log
+
+# The timing models are written from the block's SDC without its driving
+# cells.
+$(VIEWS)/sdc/aligner.sdc: $(SDC)
+	@mkdir -p $(@D)
+	grep -q '^\s*set_driving_cell\s' constraints/aligner.sdc
+	sed '/^\s*set_driving_cell\s/d' constraints/aligner.sdc > $@.new
+	! grep -n set_driving_cell $@.new
+	cp constraints/func.sdc constraints/shift.sdc $(@D)
+	mv $@.new $@
+
+$(VIEWS)/aligner_%.lib: $(VIEWS)/aligner_%.spef $(VIEWS)/sdc/aligner.sdc $(FINAL_DB) flow/views_timing.tcl $(SETUP)
+	@mkdir -p $(BUILD)/logs
+	CORNER=$(firstword $(subst _, ,$*)) $(LAYOUT_RUN) flow/views_timing.tcl 2>&1 | tee $(BUILD)/logs/views_timing_$*.log
+
+$(VIEWS)/aligner_func.sdc $(VIEWS)/aligner_shift.sdc: $(VIEWS)/aligner_%.sdc: constraints/%.sdc $(SDC) scripts/views_sdc.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/views_sdc.tcl $< $@
+
+$(VIEWS)/check/wrapper.v: $(BUILD)/6_final.v scripts/views_wrapper.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/views_wrapper.tcl $< $@
+
+# Each model is timed in a wrapper and compared port by port with the
+# block's own timing on its extracted layout, within 20 ps.
+port_timing = CORNER=$(1) SIDE=block $(LAYOUT_RUN) scripts/views_port_timing.tcl \
+	&& CORNER=$(1) SIDE=model $(LAYOUT_RUN) scripts/views_port_timing.tcl \
+	&& $(PYTHON) scripts/views_compare.py $(VIEWS)/check/ports_block_$(1).tsv $(VIEWS)/check/ports_model_$(1).tsv \
+	   --tolerance 0.020 --summary $(VIEWS)/check/timing_$(1).txt
+
+views-check: views $(VIEWS)/check/wrapper.v
+	scripts/run_steps.sh $(VIEWS)/check \
+	    lef="$(LAYOUT_RUN) scripts/views_check_lef.tcl" \
+	    timing_slow="$(call port_timing,slow)" \
+	    timing_typ="$(call port_timing,typ)" \
+	    timing_fast="$(call port_timing,fast)"
+
+# An abstract with a TopMetal2 obstruction, one with a west pin on a
+# vertical layer, and the fast model against the slow layout must fail.
+views-check-fails: views $(VIEWS)/check/wrapper.v
+	@mkdir -p $(VIEWS)/check/bad
+	sed '/^  OBS/a\    LAYER TopMetal2 ;\n     RECT  100 100 400 300 ;' $(VIEWS)/aligner.lef > $(VIEWS)/check/bad/top_metal2.lef
+	! VIEW_LEF=$(VIEWS)/check/bad/top_metal2.lef $(LAYOUT_RUN) scripts/views_check_lef.tcl > $(VIEWS)/check/bad/top_metal2.log 2>&1
+	grep "^FAIL obstruction on TopMetal2" $(VIEWS)/check/bad/top_metal2.log
+	sed '/^  PIN smp_data\[0\]/,/^  END smp_data\[0\]/ s/LAYER Metal3 ;$$/LAYER Metal2 ;/' $(VIEWS)/aligner.lef > $(VIEWS)/check/bad/pin_layer.lef
+	! VIEW_LEF=$(VIEWS)/check/bad/pin_layer.lef $(LAYOUT_RUN) scripts/views_check_lef.tcl > $(VIEWS)/check/bad/pin_layer.log 2>&1
+	grep "^FAIL pin smp_data\[0\] on Metal2" $(VIEWS)/check/bad/pin_layer.log
+	CORNER=slow SIDE=block $(LAYOUT_RUN) scripts/views_port_timing.tcl > $(VIEWS)/check/bad/corner_block.log 2>&1
+	CORNER=slow MODEL_CORNER=fast SIDE=model PORTS_FILE=$(VIEWS)/check/bad/ports_model_fast_on_slow.tsv \
+	    $(LAYOUT_RUN) scripts/views_port_timing.tcl > $(VIEWS)/check/bad/corner_model.log 2>&1
+	! $(PYTHON) scripts/views_compare.py $(VIEWS)/check/ports_block_slow.tsv \
+	    $(VIEWS)/check/bad/ports_model_fast_on_slow.tsv > $(VIEWS)/check/bad/corner.log
+	grep -m 3 "^FAIL .* difference" $(VIEWS)/check/bad/corner.log
