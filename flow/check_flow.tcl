@@ -9,7 +9,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 read_db $build_dir/3_1_global_place.odb
 read_sdc $sdc_dir/$::env(MODE).sdc
-source $platform/setRC.tcl
+source [file join [file dirname [info script]] parasitics.tcl]
 
 set failures 0
 with_output_to_variable setup_report { check_setup -verbose }

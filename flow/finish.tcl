@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db $build_dir/5_2_repaired.odb
 set ::clock_tree_built 1
 read_sdc $sdc_dir/func.sdc
-source $platform/setRC.tcl
+source [file join [file dirname [info script]] parasitics.tcl]
 
 # Fill cells and antenna diodes join the supply nets.
 # The repair after routing moves and removes cells among the fill cells, and

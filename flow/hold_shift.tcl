@@ -14,7 +14,7 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db $build_dir/4_1_cts.odb
 set ::clock_tree_built 1
 read_sdc $sdc_dir/shift.sdc
-source $platform/setRC.tcl
+source [file join [file dirname [info script]] parasitics.tcl]
 set_dont_use $dont_use_cells
 
 estimate_parasitics -placement

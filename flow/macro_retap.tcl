@@ -4,13 +4,12 @@
 # The chains of flow/macro_tap.tcl were tuned on placement estimates, which
 # misjudge the long tree wires by up to 0.7 ns. Each SRAM whose advance on
 # extracted wires lies more than 90 ps off 0.5 ns gets one buffer more or
-# less at the tap end of its chain. A chain of one buffer that is still late
+# less at the tap end of its chain. A chain of two buffers that is still late
 # moves to an earlier tree net with room under the fanout limit. The edits
 # are placed and routed in place, so the layout needs no new route.
 
 set macro_advance   0.5
 set advance_band    0.09
-set extract_args    [list -ext_model_file $platform/rcx_patterns.rules]
 set block           [ord::get_db_block]
 set dbu             [$block getDefUnits]
 source [file join [file dirname [info script]] .. tools route_edits.tcl]
@@ -76,7 +75,7 @@ proc lengthen_chain {macro_name} {
 proc shorten_chain {macro_name} {
     set block [ord::get_db_block]
     set chain [chain_of $macro_name]
-    if {[llength $chain] <= 1} { return 0 }
+    if {[llength $chain] <= 2} { return 0 }
     set buffer [lindex $chain 0]
     set tap [[$buffer findITerm A] getNet]
     set net [[$buffer findITerm X] getNet]

@@ -16,29 +16,7 @@ read_db $build_dir/5_route.odb
 set ::clock_tree_built 1
 read_sdc $sdc_dir/func.sdc
 
-# The platform's RC settings cut the via resistances of the technology LEF
-# tenfold (Via1 2 instead of 20 ohms), and the database keeps them. Sign-off
-# extracts with the LEF's, so they are read from it and put back here.
-proc lef_cut_resistance {lef} {
-    set values [dict create]
-    set layer ""
-    set cut 0
-    set file [open $lef]
-    foreach line [split [read $file] \n] {
-        if {[regexp {^LAYER\s+(\S+)} $line -> layer]} { set cut 0 }
-        if {[regexp {^END\s+(\S+)} $line -> name] && $name eq $layer} { set cut 0 }
-        if {[regexp {^\s*TYPE\s+CUT} $line]} { set cut 1 }
-        if {$cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} { dict set values $layer $ohms }
-    }
-    close $file
-    return $values
-}
-
-source $platform/setRC.tcl
-dict for {layer ohms} [lef_cut_resistance [kit_view lef sg13g2_tech.lef]] {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-    puts "extraction: $layer $ohms ohms a cut"
-}
+source [file join [file dirname [info script]] parasitics.tcl]
 set_dont_use $dont_use_cells
 set_thread_count $::env(ROUTE_THREADS)
 
@@ -61,7 +39,7 @@ source [file join [file dirname [info script]] macro_retap.tcl]
 # slew, so it aims at 0.7 ns against the limit of 1.0 ns.
 set_max_transition 0.7 [current_design]
 
-repair_on_routed_wires 0.3 0.1 [list -ext_model_file $platform/rcx_patterns.rules]
+repair_on_routed_wires 0.3 0.1 $extract_args
 
 write_db  $build_dir/5_2_repaired.odb
 write_def $build_dir/5_2_repaired.def
