@@ -10,7 +10,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 read_db $build_dir/3_place.odb
 read_sdc $sdc_dir/func.sdc
-source $platform/setRC.tcl
+source [file join [file dirname [info script]] parasitics.tcl]
 set_dont_use $dont_use_cells
 
 # ----------------------------------------------------------------------------
@@ -18,8 +18,11 @@ set_dont_use $dont_use_cells
 # ----------------------------------------------------------------------------
 # The kit's fanout limit of 8 binds the tree too. The skew bound keeps the
 # builder from trading skew for slack, which left 0.7 ns of skew in a trial.
+# The builder keeps back about 170 ps for legalizing and routing, so a bound
+# of 50 ps gives the tightest tree it can build (0.10 ns of register skew on
+# layout L9, against 0.14 ns at 150 ps).
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
-    -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.15
+    -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.05
 
 # ----------------------------------------------------------------------------
 # Constraints after the tree

@@ -104,8 +104,10 @@ proc choose_tap {target pin_x pin_y} {
 }
 
 # Delay chain from the tap to a gate copy, one buffer at its tap end more
-# or less. The last buffer stays, so that a strong cell next to the gate
-# copy drives its clock pin.
+# or less. The last buffer stays next to the gate copy and drives its clock
+# pin. The others stand at the tap, because the long wire to the SRAM on a
+# tree net delayed every register behind that net (0.2 ns of register skew
+# on layout L9).
 proc lengthen_chain {macro_name} {
     set block [ord::get_db_block]
     set gate_clock [[$block findInst ${macro_name}_clock_gate] findITerm CLK]
@@ -114,7 +116,11 @@ proc lengthen_chain {macro_name} {
     set tap [$first getNet]
     set number [incr ::delay_buffers]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${macro_name}_clock_delay$number]
-    $buffer setLocation {*}[[$block findInst ${macro_name}_clock_gate] getLocation]
+    if {[llength $chain]} {
+        $buffer setLocation {*}[[[driver_of $tap] getInst] getLocation]
+    } else {
+        $buffer setLocation {*}[[$block findInst ${macro_name}_clock_gate] getLocation]
+    }
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block ${macro_name}_clock_delay${number}_out]
     $net setSigType CLOCK
@@ -128,7 +134,7 @@ proc lengthen_chain {macro_name} {
 proc shorten_chain {macro_name} {
     set block [ord::get_db_block]
     set chain [dict get $::chains $macro_name]
-    if {[llength $chain] <= 1} { return 0 }
+    if {[llength $chain] <= 2} { return 0 }
     set buffer [lindex $chain 0]
     set tap [[$buffer findITerm A] getNet]
     set net [[$buffer findITerm X] getNet]
@@ -140,6 +146,22 @@ proc shorten_chain {macro_name} {
     }
     odb::dbNet_destroy $net
     dict set ::chains $macro_name [lrange $chain 1 end]
+    return 1
+}
+
+# A chain of two buffers that is still late moves to an earlier tap, and its
+# first buffer with it.
+proc earlier_tap {macro_name missing} {
+    set block [ord::get_db_block]
+    set first [[lindex [dict get $::chains $macro_name] 0] findITerm A]
+    set wanted [expr {[get_property [pin_of $first] arrival_max_rise] - $missing}]
+    lassign [[$first getInst] getLocation] x y
+    set dbu [$block getDefUnits]
+    set best [choose_tap $wanted [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    if {$best eq "NULL" || $best eq [$first getNet]} { return 0 }
+    $first disconnect
+    $first connect $best
+    [$first getInst] setLocation {*}[[[driver_of $best] getInst] getLocation]
     return 1
 }
 
@@ -167,7 +189,7 @@ dict for {macro_name iterms} $macro_pins {
     set pin_x [expr {$sum_x / [llength $iterms] / $dbu}]
     set pin_y [expr {$sum_y / [llength $iterms] / $dbu}]
 
-    set best [choose_tap [expr {$target - 0.12}] $pin_x $pin_y]
+    set best [choose_tap [expr {$target - 0.25}] $pin_x $pin_y]
     if {$best eq "NULL"} { error "no tap for $macro_name" }
 
     set copy [odb::dbInst_create $block $gate_master ${macro_name}_clock_gate]
@@ -197,6 +219,7 @@ dict for {macro_name iterms} $macro_pins {
     }
     dict set chains $macro_name {}
     lengthen_chain $macro_name
+    lengthen_chain $macro_name
     puts [format "macro tap: %s from %s, target arrival %.3f ns" $macro_name [$best getName] $target]
 }
 
@@ -219,13 +242,18 @@ for {set round 0} {$round < 12} {incr round} {
             lengthen_chain $macro_name
             incr changed
         } elseif {$advance < $macro_advance - 0.06} {
-            incr changed [shorten_chain $macro_name]
+            if {[shorten_chain $macro_name]} {
+                incr changed
+            } else {
+                incr changed [earlier_tap $macro_name [expr {$macro_advance - $advance}]]
+            }
         }
     }
     if {!$changed} break
 }
 dict for {macro_name chain} $chains {
-    puts "macro tap: $macro_name behind [llength $chain] delay buffers"
+    puts [format "macro tap: %s behind %d delay buffers, advance %.3f ns" $macro_name [llength $chain] \
+        [macro_advance_now [lindex [dict get $macro_pins $macro_name] 0]]]
 }
 global_connect
 

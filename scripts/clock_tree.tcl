@@ -4,12 +4,15 @@
 # One corner and one mode a session (CORNER slow or fast, MODE func or
 # shift), on extracted parasitics of the final database. In mode func at
 # the slow corner every SRAM clock pin must lead the mean register arrival
-# of core_clk by ADVANCE_TARGET (0.5 ns) within ADVANCE_TOLERANCE (0.15 ns).
+# of core_clk by ADVANCE_TARGET (0.5 ns) within ADVANCE_TOLERANCE (0.15 ns),
+# and at the slow corner the registers of each clock must lie within
+# SKEW_LIMIT (0.2 ns) of each other.
 
 set check_corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set mode   [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set target    [expr {[info exists ::env(ADVANCE_TARGET)] ? $::env(ADVANCE_TARGET) : 0.5}]
 set tolerance [expr {[info exists ::env(ADVANCE_TOLERANCE)] ? $::env(ADVANCE_TOLERANCE) : 0.15}]
+set skew_limit [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : 0.2}]
 set timing_corners [dict create $check_corner [dict get {
     slow {slow_1p08V_125C slow_1p08V_125C}
     fast {fast_1p32V_m40C fast_1p32V_m55C}
@@ -19,8 +22,8 @@ source [file join [file dirname [info script]] .. flow setup.tcl]
 read_db $build_dir/6_final.odb
 set ::clock_tree_built 1
 read_sdc $sdc_dir/$mode.sdc
-source $platform/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+source [file join [file dirname [info script]] .. flow parasitics.tcl]
+extract_parasitics -for_timing {*}$extract_args
 
 # ----------------------------------------------------------------------------
 # Register arrivals by clock
@@ -56,9 +59,14 @@ dict for {clock values} $arrivals {
     set sorted [lsort -real $values]
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     dict set means $clock $mean
-    puts [format "%s %s %s: %d registers, insertion %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" \
-        $mode $check_corner $clock [llength $values] [lindex $sorted 0] [lindex $sorted end] $mean \
-        [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
+    set skew [expr {[lindex $sorted end] - [lindex $sorted 0]}]
+    set verdict ""
+    if {$check_corner eq "slow" && $skew > $skew_limit} {
+        set verdict " (over $skew_limit ns)"
+        incr failures
+    }
+    puts [format "%s %s %s: %d registers, insertion %.3f to %.3f ns, mean %.3f ns, skew %.3f ns%s" \
+        $mode $check_corner $clock [llength $values] [lindex $sorted 0] [lindex $sorted end] $mean $skew $verdict]
 }
 
 # ----------------------------------------------------------------------------
