@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 read_db $build_dir/3_1_global_place.odb
 read_sdc $sdc_dir/func.sdc
-source $platform/setRC.tcl
+source [file join [file dirname [info script]] parasitics.tcl]
 set_dont_use $dont_use_cells
 
 # ----------------------------------------------------------------------------

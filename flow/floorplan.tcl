@@ -208,6 +208,49 @@ keep_out $left [expr {$r0_bottom + $error_height}] [expr {$left + 2 * $error_wid
 keep_out [expr {$right - 2 * $error_width - $macro_spacing}] [expr {$r0_bottom + $error_height}] $right $top
 
 # ----------------------------------------------------------------------------
+# Read registers at their macros
+# ----------------------------------------------------------------------------
+# Every read data pin feeds a read register at the macro. Left free, the
+# placer drew some of them across a bank row towards their loads, and their
+# data and clock nets then crossed the row where no buffer can stand. Each
+# strip of three rows is closed to other cells and about half filled.
+set read_depth 11.34
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {[regexp {^g_record\\?\[(\d)\\?\]\.u_(lo|hi)\.} $name -> quarter half]} {
+        set pattern "^g_record\\\\?\\\[$quarter\\\\?\\\]\\.${half}_rd\\\\?\\\["
+    } elseif {[regexp {^g_(error|hist)\\?\[(\d)\\?\]\.} $name -> kind bank]} {
+        set pattern "^g_${kind}\\\\?\\\[$bank\\\\?\\\]\\.(bank|a|b)_rd\\\\?\\\["
+    } else {
+        error "no read registers known for macro $name"
+    }
+    set box [$inst getBBox]
+    set x1 [$box xMin]
+    set x2 [$box xMax]
+    if {[$inst getOrient] in {R0 MY}} {
+        set y2 [expr {[$box yMin] - int($pin_halo * $dbu)}]
+        set y1 [expr {$y2 - int($read_depth * $dbu)}]
+    } else {
+        set y1 [expr {[$box yMax] + int($pin_halo * $dbu)}]
+        set y2 [expr {$y1 + int($read_depth * $dbu)}]
+    }
+    set region_name [string map {\\ "" [ _ ] _ . _} $name]_read
+    set region [odb::dbRegion_create $block $region_name]
+    odb::dbBox_create $region $x1 $y1 $x2 $y2
+    set group [odb::dbGroup_create $region $region_name]
+    set members 0
+    foreach cell [$block getInsts] {
+        if {[regexp $pattern [$cell getName]]} {
+            $group addInst $cell
+            incr members
+        }
+    }
+    if {$members == 0} { error "no read registers found for macro $name" }
+    puts "read registers: $members of $name in [format {%.1f %.1f %.1f %.1f} [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}]]"
+}
+
+# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 # Samples enter at the west end of C0, the update and core clock leave and
@@ -236,6 +279,44 @@ place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4}
 # Power grid
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] pdn.tcl]
+
+# ----------------------------------------------------------------------------
+# Vertical routing over the record rows
+# ----------------------------------------------------------------------------
+# The record banks leave gaps in their Metal2 and Metal4 obstructions, and
+# the die margins beside them hold a few vertical tracks. Nets that crossed
+# a record row there ran up to 3.8 mm with no room for a buffer (1.9 ns of
+# slew on layout L9). Closing both layers makes estimates, repairs and the
+# routers take the spine. Metal5 stays open over the banks for horizontal
+# wires. The pin edge of each bank stays open for pin access.
+proc close_vertical {x1 y1 x2 y2} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    foreach layer {Metal2 Metal4} {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+            [expr {int(round($x1 * $dbu))}] [expr {int(round($y1 * $dbu))}] \
+            [expr {int(round($x2 * $dbu))}] [expr {int(round($y2 * $dbu))}]
+    }
+}
+set pin_access 2.0
+foreach name [dict values $records] {
+    set inst [$block findInst $name]
+    set box  [$inst getBBox]
+    set x1 [expr {double([$box xMin]) / $dbu}]
+    set y1 [expr {double([$box yMin]) / $dbu}]
+    set x2 [expr {double([$box xMax]) / $dbu}]
+    set y2 [expr {double([$box yMax]) / $dbu}]
+    if {[$inst getOrient] in {R0 MY}} {
+        set y1 [expr {$y1 + $pin_access}]
+    } else {
+        set y2 [expr {$y2 - $pin_access}]
+    }
+    close_vertical $x1 $y1 $x2 $y2
+}
+foreach {row_bottom row_top} [list $r2_bottom $r1_top $r4_bottom $r3_top] {
+    close_vertical 0 $row_bottom $left $row_top
+    close_vertical $right $row_bottom $die_width $row_top
+}
 
 # ----------------------------------------------------------------------------
 # Results

@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 read_db $build_dir/2_floorplan.odb
 read_sdc $sdc_dir/func.sdc
-source $platform/setRC.tcl
+source [file join [file dirname [info script]] parasitics.tcl]
 set_dont_use $dont_use_cells
 
 # The timing-driven mode buffers the two tie nets, which hold the reset pins
@@ -16,6 +16,7 @@ set tie_nets [get_nets -of_objects [get_pins -of_objects [get_cells -filter "ref
 set_dont_touch $tie_nets
 
 global_placement -density $place_density -timing_driven
+source [file join [file dirname [info script]] bank_crossings.tcl]
 
 # ----------------------------------------------------------------------------
 # Scan chains
