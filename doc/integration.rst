@@ -2,70 +2,462 @@
 Robust Image Aligner: Chip Integration Notes
 ================================================
 
-1 Block
-=======
+1 Design
+========
 
-``aligner`` is a hard block in IHP SG13G2 with 14 SRAM macros inside. It is
-delivered as a routed layout with its views for the chip's flow. The ports,
-registers and reset rules are those of the Interface Specification, and the
-function is that of the Block Specification.
+``aligner`` is a hard block in IHP SG13G2 that runs the robust
+inverse-compositional alignment of the tracker SoC. It holds 14 SRAM macros
+and about 48,500 standard cells, and runs its core at 115 MHz and its AHB-Lite
+slave at 80 MHz. Its function is given in the Block Specification, and its
+ports, registers and reset behaviour in the Interface Specification.
 
-2 Views
-=======
+The block is handed over as two routed databases, the A-stepping and the
+B-stepping of section 9, each with its GDS and the views of section 8. Both
+have the same outline, pins and supply straps, so the chip's floorplan serves
+either. The block is not yet signed off, and the README gives its status.
 
-The routed database, its DEF, the routed netlist and the merged GDS are built
-by ``make finish`` and ``make gds`` as ``build/aligner/6_final.odb``,
-``6_final.def``, ``6_final.v`` and ``6_final.gds``. None of them is committed.
-The abstract (LEF), the timing models of each corner, the SPEF and the
-block's SDC for the chip are not built yet.
+2 Outline and abstract
+======================
 
-3 Placement at the chip level
-=============================
+The outline is a landscape rectangle, frozen at RTL freeze. Its figures are
+given in the following table.
 
-The block is a landscape rectangle. Its pins are on the edges given in the
-following table, and nothing is on TopMetal2, which the chip keeps for its
-own grid.
+==========================  ==============================================
+Figure                      Value
+==========================  ==============================================
+Die, the abstract's size    2,172.48 x 1,459.08 um
+Core                        2,152.32 x 1,436.40 um (4,484 sites, 380 rows)
+Core offset in the die      10.08 um in x, 11.34 um in y
+Origin                      lower left corner of the die
+Orientation                 R0 only
+Die area                    3,169,802 um2
+==========================  ==============================================
 
-=================  ========  =========================================================
-Interface          Edge      Note
-=================  ========  =========================================================
-warper streams     west      ``core_clk``, ``core_rst_n``, sample and update ports
-template load      south     ``tpl_valid``, ``tpl_ready``, ``tpl_data``
-AHB-Lite           north     ``ahb_clk``, ``ahb_rst_n`` and the slave ports
-test               east      ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-=================  ========  =========================================================
+The abstract blocks Metal1 to Metal5 and TopMetal1 over the whole outline. The
+chip can therefore neither route through the block on those layers nor reach a
+pin anywhere but at its edge. TopMetal2 and TopVia2 are free, and the chip may
+route and place its grid over the block on them.
 
-Signals use Metal1 to Metal5 inside the block. The chip may route over the
-block on TopMetal2 only.
+The abstract declares no symmetry, and the block is placed in R0. A mirrored
+block would swap the pin edges of section 3 against its neighbours. A block
+turned by 90 degrees would put the pins on layers across their edges and run
+the TopMetal1 straps parallel to the chip's TopMetal2.
+
+The pins lie on the block's routing tracks, which start at its origin with a
+pitch of 0.48 um on the vertical layers (Metal2, Metal4) and 0.42 um on the
+horizontal layers (Metal3, Metal5). The origin should be placed on a multiple
+of 0.48 um in x and 0.42 um in y, so that the pins fall on the chip's tracks.
+
+3 Pins
+======
+
+The 438 signal pins are placed by edge to face the block's neighbours. Each
+pin is a 0.20 um wide, 0.72 um deep rectangle at the edge, on one of the two
+routing layers of that edge's direction. The pins are given in the following
+table. The span is the stretch of the edge that the floorplan opens to each
+group, measured from the origin. The split between the two layers of an edge
+is left to pin placement, and the figures are those of the routed layout L6.
+The abstract of the delivered database gives the exact shapes.
+
+=====  ============================================  ====  ==============  =========================
+Edge   Ports                                         Pins  Layers on L6    Span from the origin (um)
+=====  ============================================  ====  ==============  =========================
+west   ``core_rst_n``, ``smp_valid``,                  15  Metal3 15       y 1,087.08 to 1,218.72
+       ``smp_ready``, ``smp_data``
+west   ``core_clk``, ``upd_valid``, ``upd_ready``,    179  Metal3 112,     y 523.86 to 688.62
+       ``upd_param``, ``upd_scale``,                       Metal5 67
+       ``upd_residual``
+south  ``tpl_valid``, ``tpl_ready``, ``tpl_data``     130  Metal2 90,      x 794.56 to 1,377.92
+                                                           Metal4 40
+north  ``ahb_clk``, ``ahb_rst_n`` and the AHB-Lite     96  Metal2 62,      x 896.89 to 1,275.59
+       slave ports                                         Metal4 34
+east   ``test_mode``, ``scan_en``, ``scan_in``,        18  Metal3 14,      y 523.86 to 688.62
+       ``scan_out``                                        Metal5 4
+=====  ============================================  ====  ==============  =========================
+
+The warper's samples enter at the west end of the northern logic channel, and
+its update and the core clock at the west end of the central one. The template
+load enters under the central spine, the AHB-Lite slave through the gap
+between the northern macros, and the test ports at the east end of the central
+channel.
+
+The signal pins carry the block's antenna values, except the nine unread
+AHB-Lite inputs (``hburst``, ``hprot``, ``hmastlock``, ``htrans[0]``), which
+reach no gate.
 
 4 Power
 =======
 
-The block's supply pins are the vertical TopMetal1 straps of ``VDD`` and
-``VSS``. The chip joins them from its TopMetal2 grid with vias only. The
-SRAM array supply ``VDDARRAY!`` is tied to ``VDD`` inside the block. The static
-IR drop budget of 3% a rail is the block's alone, measured from its TopMetal1
-pins. The chip's own drop from the pads to those pins adds to it, so the
-chip's grid must hold its share below the chip-level limit.
+4.1 Supply pins
+---------------
+
+The block's supply pins are the vertical TopMetal1 straps of its grid, given
+in the following table. The straps of the two nets alternate 30.24 um apart
+and run over the height of the core, from about y = 11 um to y = 1,448 um.
+
+=======  ======  =========  =====  ======================  =========
+Net      Straps  Layer      Width  Centre of first strap   Pitch
+=======  ======  =========  =====  ======================  =========
+``VSS``  36      TopMetal1  4 um   x = 25.20 um            60.48 um
+``VDD``  35      TopMetal1  4 um   x = 55.44 um            60.48 um
+=======  ======  =========  =====  ======================  =========
+
+Inside the block the straps feed horizontal Metal5 straps over cells and
+macros, the Metal1 rails and the vertical Metal4 supply pins of the SRAMs. The
+SRAM array supply ``VDDARRAY!`` is tied to ``VDD`` inside the block, so the
+chip sees two supply nets.
+
+4.2 Connection from TopMetal2
+-----------------------------
+
+The chip joins the straps from its horizontal TopMetal2 grid with TopVia2 cuts
+wherever a TopMetal2 strap crosses a TopMetal1 strap of its net. The block's
+sign-off takes each TopMetal1 strap as a source over its whole length. The
+chip's TopMetal2 straps should therefore cross the whole block at a regular
+pitch, with both nets present, and land on each strap that they cross.
+
+TopMetal2 belongs to the chip. The block draws no TopMetal2 shape, which
+``make checks`` confirms on the final GDS. The chip's straps and rings over
+and beside the block must keep the kit's rule TM2.bR. TopMetal2 lines must be
+5 um apart where one of them is wider than 5 um and they run side by side for
+over 50 um. This applies to power straps and rings as well as to signals.
+
+4.3 IR-drop budget
+------------------
+
+The specification's static IR drop limit is 3% on each rail, at 1.2 V. In a
+hierarchy the limit is shared out between the levels, because their drops add.
+The block's share is its measured drop from its TopMetal1 straps to its cells,
+and the chip's grid must keep the drop from the pads to those straps within
+the rest of the 3%.
+
+The block was held to the full 3% in its own sign-off, with the workload's
+activity at the typical corner. Its drop in the final sign-off run is FIGURE%
+on ``VDD`` and FIGURE% on ``VSS`` (figure of run RNN). Layout L6 measured
+0.16% on ``VDD`` and 0.13% on ``VSS`` at 53.9 mW in run R08.
 
 5 Clocks and resets
 ===================
 
-``core_clk`` (115 MHz) is shared with the warper and ``ahb_clk`` (80 MHz)
-comes from the AHB fabric. They are asynchronous. The port budgets count from
-the mean clock arrival at the block's registers, so the chip balances its
-clock to that arrival, which the timing views give as the clock pins'
-latency.
+5.1 Clocks
+----------
 
-``core_rst_n`` may assert and release at any time. ``ahb_rst_n`` must be
-released synchronously to ``ahb_clk``, as AHB requires, and its release is
-timed as an AHB input. The minimum lengths are given in the Interface
-Specification, section 5.
+The block has two clocks, given in the following table. They are asynchronous
+to each other, and the crossings between them are synchronized inside the
+block, so the chip needs no phase relation between them.
 
-6 Test
-======
+============  =====  =========  ========  ==========
+Clock         Edge   Frequency  Period    Scan shift
+============  =====  =========  ========  ==========
+``core_clk``  west   115 MHz    8.695 ns  25 MHz
+``ahb_clk``   north  80 MHz     12.5 ns   25 MHz
+============  =====  =========  ========  ==========
 
-In scan shift both clocks run at 25 MHz with ``test_mode`` and ``scan_en``
-high. Chains 0 to 6 shift on ``core_clk`` and chain 7 on ``ahb_clk``.
-``test_mode`` routes ``core_rst_n`` past its synchronizer, so the tester
-controls the core reset directly.
+``core_clk`` is shared with the warper, and ``ahb_clk`` comes from the AHB
+fabric. The clock uncertainties of both steppings are given in section 9.
+
+5.2 Clock latency
+-----------------
+
+The port budgets of section 6 count from the mean arrival of each clock at the
+block's registers. The chip's clock tree must therefore treat each clock pin
+of the block as a sink with that insertion delay, so that the warper's and the
+bus's registers are clocked together with the block's. The SRAMs are clocked
+about 0.5 ns ahead of the registers at the slow corner, which the early end of
+the ``core_clk`` range shows. The figures are given in the following table.
+The range is read from the timing models of layout L6 at their smallest input
+slew.
+
+=========  ============  =======================  ==================
+Corner     Clock         Range on L6 (ns)         Mean arrival (ns)
+=========  ============  =======================  ==================
+slow       ``core_clk``  1.441 to 2.511           FIGURE
+slow       ``ahb_clk``   0.470 to 0.498           FIGURE
+typical    ``core_clk``  0.931 to 1.668           FIGURE
+typical    ``ahb_clk``   0.308 to 0.333           FIGURE
+fast       ``core_clk``  0.629 to 1.167           FIGURE
+fast       ``ahb_clk``   0.215 to 0.237           FIGURE
+=========  ============  =======================  ==================
+
+The ECO of the B-stepping keeps the clock tree, so the same figures apply to
+both databases.
+
+5.3 Resets
+----------
+
+The resets are given in the following table. Their minimum lengths, and what
+each reset alone does, are specified in the Interface Specification, section
+5.
+
+==============  =====  ============  ===========================================  ======================================
+Reset           Edge   Assertion     Release                                      Minimum length
+==============  =====  ============  ===========================================  ======================================
+``core_rst_n``  west   asynchronous  any time, through a two-flop synchronizer    5 ``core_clk`` periods (43.5 ns)
+                                     on ``core_clk``
+``ahb_rst_n``   north  asynchronous  synchronous to ``ahb_clk``, timed as an      2 ``ahb_clk`` periods, and 4
+                                     AHB-Lite input                               ``core_clk`` periods less 2
+                                                                                  ``ahb_clk`` periods
+==============  =====  ============  ===========================================  ======================================
+
+At the nominal clocks the first bound of ``ahb_rst_n`` governs. After both
+resets have been released, the block is ready once ``tpl_ready`` is high.
+
+6 Port budgets
+==============
+
+Each port is timed against an external delay that counts from the mean clock
+arrival of section 5.2. An input budget is the time that the chip may take
+from that arrival to the block's pin, and an output budget the time that the
+chip needs after the pin. The minimum of 0 ns means that an input may change
+from the arrival on and that the block holds each output until then. The
+budgets are those of the specification's port budget table, as set in the
+block's constraints, and are given in the following table.
+
+==============  ============================================  ============  =====  ==========  ===========
+Interface       Ports                                         Clock         Mode   Input (ns)  Output (ns)
+==============  ============================================  ============  =====  ==========  ===========
+warper          ``smp_valid``, ``smp_data``, ``upd_ready``    ``core_clk``  func   0 to 3.1    0 to 3.1
+                in, ``smp_ready``, ``upd_valid``,
+                ``upd_param``, ``upd_scale``,
+                ``upd_residual`` out
+template load   ``tpl_valid``, ``tpl_data`` in,               ``core_clk``  func   0 to 3.75   0 to 3.75
+                ``tpl_ready`` out
+AHB-Lite        ``hsel``, ``haddr``, ``htrans``, ``hwrite``,  ``ahb_clk``   func   0 to 6.25   0 to 6.25
+                ``hsize``, ``hburst``, ``hprot``,
+                ``hmastlock``, ``hready``, ``hwdata`` in,
+                ``hreadyout``, ``hresp``, ``hrdata`` out
+AHB reset       ``ahb_rst_n``                                 ``ahb_clk``   func   0 to 6.25
+core reset      ``core_rst_n``                                ``core_clk``  func   8.695 at
+                                                                                   most
+scan, core      ``scan_in[6:0]``, ``scan_out[6:0]``           ``core_clk``  both   0 to 2.0    0 to 2.0
+scan, AHB       ``scan_in[7]``, ``scan_out[7]``               ``ahb_clk``   both   0 to 2.0    0 to 2.0
+all             every port                                    both          shift  0 to 2.0    0 to 2.0
+==============  ============================================  ============  =====  ==========  ===========
+
+``core_rst_n`` is bounded by one core period from the pin to its synchronizer,
+without clock latency, and has no hold check. ``test_mode`` and ``scan_en``
+are held constant in each mode and are not timed. The scan ports take a
+quarter of the 40 ns shift period, which the functional mode meets too.
+
+The block was timed with all inputs, the clock pins included, driven by
+``sg13g2_buf_4`` and all outputs loaded with 20 fF. A port that the chip
+drives more weakly or loads more heavily must be timed on the models, which
+take the real slew and load. The transition limit of section 9 applies to the
+ports as well.
+
+7 Scan and test mode
+====================
+
+The block is fully scanned on eight chains, given in the following table. The
+SRAMs are not scanned, and their BIST inputs are tied inactive inside the
+block.
+
+========  ============  ======  =================  ==================
+Chain     Clock         Flops   Input              Output
+========  ============  ======  =================  ==================
+0 to 6    ``core_clk``  1,055   ``scan_in[6:0]``   ``scan_out[6:0]``
+7         ``ahb_clk``   88      ``scan_in[7]``     ``scan_out[7]``
+========  ============  ======  =================  ==================
+
+In scan shift both clocks run at 25 MHz, with ``test_mode`` and ``scan_en``
+high. The tester holds ``core_rst_n`` and ``ahb_rst_n`` high while it shifts.
+``test_mode`` routes ``core_rst_n`` past its synchronizer, so in test mode the
+tester controls the core reset directly. ``ahb_rst_n`` acts directly in both
+modes. ``scan_en`` drives the test enable of every clock gate, so all gated
+clocks run while ``scan_en`` is high.
+
+The chains are stitched by placement, so their order is that of the final
+netlist of the delivered database, and test patterns must be generated on that
+netlist. The ECO of the B-stepping does not restitch them. No chain ends on
+the first stage of a synchronizer. In the RTL the scan outputs are tied low,
+because the chains exist only in the netlists.
+
+Sign-off times the functional and scan shift modes. No capture mode
+(``test_mode`` high, ``scan_en`` low) is timed. ``make checks`` shifts
+patterns through every chain of the final netlist in a four-state simulation
+with the kit's cell and SRAM models.
+
+8 Views
+=======
+
+8.1 Files
+---------
+
+``make views`` writes the views of the following table from the final database
+into ``views/`` of the build folder (``build/aligner/views/`` for the
+A-stepping). None of them is committed.
+
+=============================  ===================================================
+File                           Content
+=============================  ===================================================
+``aligner.gds``                layout, a link to the final GDS
+``aligner.lef``                abstract with pins, antenna values and obstructions
+``aligner_<corner>.lib``       timing model of the functional mode, one a corner
+``aligner.v``                  final netlist without supply pins
+``aligner_power.v``            final netlist with ``VDD`` and ``VSS``
+``aligner_<corner>.spef``      extracted parasitics, one a corner
+``aligner_func.sdc``           boundary constraints, functional mode
+``aligner_shift.sdc``          boundary constraints, scan shift mode
+=============================  ===================================================
+
+The corners are those of the kit's cell libraries (``slow_1p08V_125C``,
+``typ_1p20V_25C`` and ``fast_1p32V_m40C``). The SRAMs are timed with their
+views of the same corner, at -55 C for the fast one. ``make views-check``
+reads the views back (section 8.6).
+
+8.2 Abstract
+------------
+
+The abstract holds the outline, pins and obstructions of sections 2 and 3 and
+the supply straps of section 4.1. It is written from the routed database, so
+the pins keep their shapes and antenna values.
+
+8.3 Timing models
+-----------------
+
+Each model is written in a session of its own, on the layout with its corner's
+extracted parasitics. The block's SDC is read without its driving cells,
+because the model would otherwise add the driver's delay to each arc. The
+models hold ``test_mode`` and ``scan_en`` at 0. Every port has arcs except
+those two and the nine unread AHB-Lite inputs. A model holds 204 inputs with a
+setup check, 203 with a hold check (all but ``core_rst_n``) and 221 outputs
+with a clock-to-output arc. Each check and arc has a late and an early
+version, and the early one is marked by an ``sdf_cond``.
+
+The block's derates of 5% are inside the arcs, so the chip must set a derate
+of 1.0 on the block's instance. A chip that derates the block again counts the
+on-chip variation twice. The model writer leaves the derates out of the
+clock-to-output arcs, which would then be 5% fast late and 5% slow early (0.25
+ns at ``smp_ready`` at the slow corner). The flow multiplies those arcs by the
+SDC's derates of 1.05 and 0.95 after writing, which is exact because the SDC
+gives one derate to every cell and net. A comment at the top of each model
+records this.
+
+Each clock pin carries the range of its tree (``min_clock_tree_path`` and
+``max_clock_tree_path``, section 5.2) and a least period, which the chip's
+timing checks against its clock. On layout L6 the least period of ``core_clk``
+is 8.360 ns at the slow corner. The model has no arcs for the exceptions
+between the two clocks, whose paths lie inside the block. ``core_rst_n`` keeps
+a setup arc to ``core_clk`` that counts the clock's latency. Inside the block
+the port is bounded without that latency (section 6), and sign-off checks it
+there.
+
+8.4 Parasitics
+--------------
+
+The SPEF is extracted as sign-off extracts it, with OpenRCX on the DEF, the
+kit's extraction rules and the via resistances of the technology LEF, given in
+the following table. The database keeps the lower values that the flow's
+estimates use, so these are set again before the extraction.
+
+==============  =============
+Cut layer       Ohms per cut
+==============  =============
+Cont            22.0
+Via1 to Via4    20.0
+TopVia1         4.0
+TopVia2         2.2
+==============  =============
+
+The kit has one set of extraction rules, so one extraction is written three
+times. The slow and fast files scale all capacitances by 1.12 and 0.88 through
+their capacitance unit, as sign-off's parasitics do, and keep the resistance.
+
+8.5 Netlists and constraints
+----------------------------
+
+``aligner.v`` and ``aligner_power.v`` are the final netlists of the flow and
+hold no fill cells. The power netlist serves LVS at the chip, and the other
+serves simulation and timing.
+
+The two SDC files keep the commands of the block's SDC that name only ports,
+clocks or the design. These are the clocks, uncertainties, case analysis of
+the mode, driving cell and load, port budgets and the bound on ``core_rst_n``.
+The 8 exceptions on inner pins and cells (the crossings) and the 4 derates are
+left out. The budgets count from the mean arrival of each clock at the
+registers (section 5.2), not from the clock ports.
+
+8.6 Read-back checks
+--------------------
+
+``make views-check`` reads the views back in two ways.
+
+The abstract is read with the kit's technology LEF into a test die 40 um
+larger on each side, with the block placed as a macro. Every port of the
+netlist must have a pin, each pin must touch its planned edge on a layer of
+that edge's direction, the supplies must lie on TopMetal1 alone, Metal1 to
+TopMetal1 must be blocked over the whole outline, and nothing may lie on
+TopMetal2 or TopVia2.
+
+Each model is timed in a wrapper that holds the block as one cell, with the
+abstract and the model, and compared with the block itself on its extracted
+layout at the same corner. Both sides read the constraints that the model was
+written from, without driving cells, and count the port delays from the clock
+ports, since the model refers its arcs to the clock pins. The setup and hold
+slack of each port must agree within 20 ps. The clock ports are judged through
+the arcs of the other ports, and the setup of ``core_rst_n`` is left out for
+the reason given in section 8.3.
+
+The views of layout L6 passed both checks. The model results are given in the
+following table, where a negative difference means that the model gives less
+slack than the block.
+
+=========  ======  ==========================  ============================  ======
+Corner     Checks  Worst setup difference      Worst hold difference         Result
+=========  ======  ==========================  ============================  ======
+slow       848     -5.7 ps (``smp_ready``)     -4.3 ps (``smp_ready``)       pass
+typical    848     -1.7 ps (``haddr[4]``)      -2.5 ps (``smp_ready``)       pass
+fast       848     -2.0 ps (``haddr[4]``)      -0.9 ps (``upd_param[25]``)   pass
+=========  ======  ==========================  ============================  ======
+
+``make views-check-fails`` shows each check failing on a bad input. An
+abstract with a TopMetal2 obstruction and one with ``smp_data[0]`` moved to
+Metal2 each failed with the message of its fault, and the fast model timed
+against the slow layout failed on 846 of the 848 checks, by up to 3.36 ns.
+
+8.7 Limits of the views
+-----------------------
+
+The models cover the functional mode only. No scan shift model is written, so
+the chip's shift timing across the block's edge rests on the 2 ns budgets of
+the scan ports. The read-back compares each model with the layout tool's
+timing of the block, not with sign-off's. The figures of this section come
+from views of layout L6, which has the outline from before the freeze
+(2,173.92 um wide), and the views of the delivered databases are written and
+checked by the same targets.
+
+9 A and B databases
+===================
+
+Both databases are delivered. The A-stepping tapes out on the base rules. The
+B-stepping follows fast-corner correlation on the previous camera SoC and is
+an ECO script on the routed A database, with the RTL unchanged. The two differ
+in the limits and folders given in the following table.
+
+=========================  ===========================  ==============================================
+Item                       A-stepping                   B-stepping
+=========================  ===========================  ==============================================
+Hold uncertainty           40 ps                        60 ps
+Setup uncertainty          250 ps                       250 ps
+Max data transition        1.0 ns                       0.75 ns
+Database folder            ``build/aligner``            ``build/aligner_eco``
+Build                      ``make gds``                 ``make eco``
+Views                      ``make views``               ``make views BUILD=build/aligner_eco
+                                                        STEPPING=B``
+Sign-off configuration     ``signoff/aligner.toml``     ``signoff/aligner_eco.toml``
+=========================  ===========================  ==============================================
+
+The ECO adds and resizes cells and moves at most 2% of the instances. The
+clock tree, macros, pins, supply grid and outline of the A database are
+frozen, and the B-stepping's sign-off compares the clock tree, pins, outline
+and TopMetal1 straps with the A database. The abstract and the pins are
+therefore the same for both databases, and the chip needs no floorplan change
+between them. The netlists, parasitics and timing models differ, and must be
+taken from the database of the stepping being built.
+
+Both steppings read the same constraint files, and ``STEPPING`` selects the
+hold uncertainty and the transition limit (``A`` when it is not set). The
+views of the B database therefore carry 60 ps and 0.75 ns in their SDC, from
+which their models are written. The ECO netlist must be proved equivalent to
+the RTL (``make equivalence-eco``) and signed off on its configuration with
+the limits above (``make signoff-eco``).
