@@ -5,6 +5,9 @@
 # again after clock tree synthesis with ::clock_tree_built set to 1.
 
 if {![info exists sdc_mode]} { set sdc_mode func }
+if {![info exists ::stepping]} {
+    set ::stepping [expr {[info exists ::env(STEPPING)] ? $::env(STEPPING) : "A"}]
+}
 set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 
 # ----------------------------------------------------------------------------
@@ -22,7 +25,7 @@ create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ahb_clk  -period $ahb_period  [get_ports ahb_clk]
 
 set_clock_uncertainty -setup 0.25 [all_clocks]
-set_clock_uncertainty -hold  0.04 [all_clocks]
+set_clock_uncertainty -hold  [dict get {A 0.04 B 0.06} $::stepping] [all_clocks]
 
 if {$tree_built} {
     set_propagated_clock [all_clocks]
@@ -36,7 +39,7 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-set_max_transition 1.0 [current_design]
+set_max_transition [dict get {A 1.0 B 0.75} $::stepping] [current_design]
 
 # ----------------------------------------------------------------------------
 # Mode
