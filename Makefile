@@ -302,3 +302,45 @@ views-check-fails: views $(VIEWS)/check/wrapper.v
 	! $(PYTHON) scripts/views_compare.py $(VIEWS)/check/ports_block_slow.tsv \
 	    $(VIEWS)/check/bad/ports_model_fast_on_slow.tsv > $(VIEWS)/check/bad/corner.log
 	grep -m 3 "^FAIL .* difference" $(VIEWS)/check/bad/corner.log
+
+# ----------------------------------------------------------------------------
+# B-stepping ECO
+# ----------------------------------------------------------------------------
+# The ECO works on the routed A-stepping database and writes its own folder.
+# Its GDS is taken as it stands when the checks run there, since that folder
+# holds none of the A stages.
+BUILD_ECO   ?= build/aligner_eco
+ECO_INPUTS  := $(BUILD)/6_final.odb $(SETUP) flow/eco.tcl flow/eco_timing.tcl flow/eco_route_buffers.tcl \
+               tools/eco_edits.tcl $(SDC)
+
+.PHONY: eco eco-plan signoff-eco equivalence-eco
+
+eco: $(BUILD_ECO)/6_final.gds
+
+$(BUILD_ECO)/stamps/eco.sha: FORCE | $(BUILD)/6_final.def
+	@mkdir -p $(@D)
+	@cat $(ECO_INPUTS) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(BUILD_ECO)/6_final.def: $(BUILD_ECO)/stamps/eco.sha
+	@mkdir -p $(BUILD_ECO)/logs
+	ECO_DIR=$(BUILD_ECO) $(LAYOUT_RUN) flow/eco.tcl 2>&1 | tee $(BUILD_ECO)/logs/6_eco.log
+
+$(BUILD_ECO)/6_final.gds: $(BUILD_ECO)/6_final.def scripts/merge_gds.py
+	klayout -zz -rd def_file=$(BUILD_ECO)/6_final.def -rd out=$@ -r scripts/merge_gds.py 2>&1 \
+	    | grep -v "No mapping for purpose" | tee $(BUILD_ECO)/logs/6_gds.log
+
+# Hold and slew misses of the A database under the B constraints
+eco-plan: $(BUILD)/6_final.def
+	for mode in func shift; do \
+	    MODE=$$mode $(LAYOUT_RUN) scripts/eco_plan.tcl 2>&1 | tee $(BUILD)/logs/eco_plan_$$mode.log || exit 1; \
+	done
+
+signoff-eco: $(BUILD_ECO)/6_final.gds
+	status=0; \
+	signoff run signoff/aligner_eco.toml --out build/signoff-eco -j 4 || status=1; \
+	STEPPING=B $(MAKE) checks BUILD=$(BUILD_ECO) -o $(BUILD_ECO)/6_final.gds || status=1; \
+	exit $$status
+
+equivalence-eco: $(BUILD_ECO)/6_final.def
+	$(call EQUIV_STEPS,$(realpath $(BUILD_ECO))/equivalence,$(BUILD_ECO)/6_final.v,$(BUILD)/stages)
