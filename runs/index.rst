@@ -18,10 +18,15 @@ R05    clock tree                    aa389c7   n/a       n/a       n/a        29
 R06    routed L1b, whole sign-off    94e2cf2   -0.193    -0.595    -0.055     29,673    598    n/a
 R07    routed L4, timing sign-off    4f5f79f   0.284     0         0.037      n/a       n/a    978,317
 R08    routed L6, whole sign-off     14721d8   0.334     0         0.046      n/a       3,503  978,303
+R09    parasitic correlation, L6     06618ef   n/a       n/a       n/a        n/a       n/a    n/a
+R11    routed L9, timing sign-off    dda9cab+  0.248     0         0.093      8,715     n/a    n/a
+R12    routed L10, timing sign-off   24cc118   0.671     0         0.093      5,342     n/a    n/a
 =====  ============================  ========  ========  ========  =========  ========  =====  ==========
 
-Runs are numbered R01 upwards and layouts L1 upwards, so that a run names
-the layout that it read. The records of R06 and R07 share one file, as do
+R11's layout came from commit dda9cab with Metal5 closed over the record
+banks for the global router, which was never committed (see its record).
+R09 and R10 read layouts that other runs made. Runs are numbered R01
+upwards and layouts L1 upwards, so that a run names the layout that it read. The records of R06 and R07 share one file, as do
 the layouts L1 to L4 that they compare. DRC counts the kit deck's markers.
 R07's area is the cell area that the
 hold-buffer check read on layout L3, whose netlist L4 changes only by its
