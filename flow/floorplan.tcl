@@ -281,23 +281,26 @@ place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4}
 source [file join [file dirname [info script]] pdn.tcl]
 
 # ----------------------------------------------------------------------------
-# Vertical routing over the record rows
+# Routing over the macro rows and in the margins
 # ----------------------------------------------------------------------------
 # The record banks leave gaps in their Metal2 and Metal4 obstructions, and
-# the die margins beside them hold a few vertical tracks. Nets that crossed
-# a record row there ran up to 3.8 mm with no room for a buffer (1.9 ns of
-# slew on layout L9). Closing both layers makes estimates, repairs and the
-# routers take the spine. Metal5 stays open over the banks for horizontal
-# wires. The pin edge of each bank stays open for pin access.
-proc close_vertical {x1 y1 x2 y2} {
+# the die margins hold a few tracks beside the macros. Nets that crossed a
+# record row there, or ran round the top row in the margins, went up to
+# 3.8 mm with no room for a buffer (1.9 ns of slew on layout L9, 1.28 ns on
+# L10). Closing these layers makes estimates, repairs and the routers take
+# the spine and the R0 gap. Metal5 stays open over the banks for horizontal
+# wires, and the pin edge of each bank stays open for pin access.
+proc close_layers {layers x1 y1 x2 y2} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
-    foreach layer {Metal2 Metal4} {
+    foreach layer $layers {
         odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
             [expr {int(round($x1 * $dbu))}] [expr {int(round($y1 * $dbu))}] \
             [expr {int(round($x2 * $dbu))}] [expr {int(round($y2 * $dbu))}]
     }
 }
+set vertical   {Metal2 Metal4}
+set all_layers {Metal2 Metal3 Metal4 Metal5}
 set pin_access 2.0
 foreach name [dict values $records] {
     set inst [$block findInst $name]
@@ -311,12 +314,14 @@ foreach name [dict values $records] {
     } else {
         set y2 [expr {$y2 - $pin_access}]
     }
-    close_vertical $x1 $y1 $x2 $y2
+    close_layers $vertical $x1 $y1 $x2 $y2
 }
-foreach {row_bottom row_top} [list $r2_bottom $r1_top $r4_bottom $r3_top] {
-    close_vertical 0 $row_bottom $left $row_top
-    close_vertical $right $row_bottom $die_width $row_top
+foreach {row_bottom row_top} [list $r2_bottom $r1_top $r4_bottom $r3_top $r0_bottom $top] {
+    close_layers $vertical 0 $row_bottom $left $row_top
+    close_layers $vertical $right $row_bottom $die_width $row_top
 }
+close_layers $all_layers 0 $top $gap_left $die_height
+close_layers $all_layers $gap_right $top $die_width $die_height
 
 # ----------------------------------------------------------------------------
 # Results
