@@ -19,6 +19,7 @@ include tools/tools.mk
 RTL         := $(shell sed -e 's/[\#/][\#/].*//' -e '/^\s*$$/d' $(FILE_LIST) 2>/dev/null)
 SDC         := constraints/aligner.sdc constraints/func.sdc constraints/shift.sdc
 SETUP       := flow/setup.tcl
+SETTINGS    := $(SETUP) flow/parasitics.tcl flow/rc.tcl
 
 export BUILD_DIR := $(BUILD)
 export NETLIST   := $(BUILD)/1_synth.v
@@ -42,13 +43,13 @@ $(STAMPS)/$(1).sha: FORCE | $(2)
 endef
 
 $(eval $(call stamp,synth,,$(FILE_LIST) $(RTL) tools/synth.tcl $(SDC)))
-$(eval $(call stamp,floorplan,$(BUILD)/1_synth.v,$(BUILD)/1_synth.v $(SETUP) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(SDC)))
-$(eval $(call stamp,global_place,$(BUILD)/2_floorplan.odb,$(BUILD)/2_floorplan.odb $(SETUP) flow/global_place.tcl flow/scan_stitch.tcl $(SDC)))
-$(eval $(call stamp,place,$(BUILD)/3_1_global_place.odb,$(BUILD)/3_1_global_place.odb $(SETUP) flow/detail_place.tcl $(SDC)))
-$(eval $(call stamp,cts,$(BUILD)/3_place.odb,$(BUILD)/3_place.odb $(SETUP) flow/cts.tcl flow/macro_tap.tcl flow/hold_shift.tcl $(SDC)))
-$(eval $(call stamp,route,$(BUILD)/4_cts.odb,$(BUILD)/4_cts.odb $(SETUP) flow/route.tcl $(SDC)))
-$(eval $(call stamp,repair,$(BUILD)/5_route.odb,$(BUILD)/5_route.odb $(SETUP) flow/routed_repair.tcl flow/macro_retap.tcl tools/route_edits.tcl $(SDC)))
-$(eval $(call stamp,finish,$(BUILD)/5_2_repaired.odb,$(BUILD)/5_2_repaired.odb $(SETUP) flow/finish.tcl $(SDC)))
+$(eval $(call stamp,floorplan,$(BUILD)/1_synth.v,$(BUILD)/1_synth.v $(SETTINGS) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(SDC)))
+$(eval $(call stamp,global_place,$(BUILD)/2_floorplan.odb,$(BUILD)/2_floorplan.odb $(SETTINGS) flow/global_place.tcl flow/bank_crossings.tcl flow/scan_stitch.tcl $(SDC)))
+$(eval $(call stamp,place,$(BUILD)/3_1_global_place.odb,$(BUILD)/3_1_global_place.odb $(SETTINGS) flow/detail_place.tcl $(SDC)))
+$(eval $(call stamp,cts,$(BUILD)/3_place.odb,$(BUILD)/3_place.odb $(SETTINGS) flow/cts.tcl flow/macro_tap.tcl flow/hold_shift.tcl $(SDC)))
+$(eval $(call stamp,route,$(BUILD)/4_cts.odb,$(BUILD)/4_cts.odb $(SETTINGS) flow/route.tcl $(SDC)))
+$(eval $(call stamp,repair,$(BUILD)/5_route.odb,$(BUILD)/5_route.odb $(SETTINGS) flow/routed_repair.tcl flow/macro_retap.tcl tools/route_edits.tcl $(SDC)))
+$(eval $(call stamp,finish,$(BUILD)/5_2_repaired.odb,$(BUILD)/5_2_repaired.odb $(SETTINGS) flow/finish.tcl $(SDC)))
 $(eval $(call stamp,gds,$(BUILD)/6_final.def,$(BUILD)/6_final.def scripts/merge_gds.py))
 
 # ----------------------------------------------------------------------------
@@ -181,14 +182,18 @@ checks: $(BUILD)/6_final.gds
 	    clock_shift_slow="CORNER=slow MODE=shift $(LAYOUT_RUN) scripts/clock_tree.tcl" \
 	    clock_shift_fast="CORNER=fast MODE=shift $(LAYOUT_RUN) scripts/clock_tree.tcl" \
 	    top_metal2="$(PYTHON) scripts/top_metal2.py $(BUILD)/6_final.gds" \
+	    fill_holes="$(PYTHON) scripts/fill_holes.py $(BUILD)/6_final.def" \
 	    scan_shift="scripts/scan_shift.sh $(BUILD)/6_final.v $(BUILD)/checks/scan_shift"
 
 # Each check must fail on a bad input.
 checks-fail: $(BUILD)/6_final.gds
 	! HOLD_LIMIT=0.001 $(LAYOUT_RUN) scripts/hold_area.tcl
 	! ADVANCE_TARGET=2.0 CORNER=slow MODE=func $(LAYOUT_RUN) scripts/clock_tree.tcl
+	! SKEW_LIMIT=0.01 CORNER=slow MODE=func $(LAYOUT_RUN) scripts/clock_tree.tcl
 	$(PYTHON) scripts/top_metal2.py --make-case $(BUILD)/checks/wide_lines.gds
 	! $(PYTHON) scripts/top_metal2.py $(BUILD)/checks/wide_lines.gds
+	$(PYTHON) scripts/fill_holes.py --make-case $(BUILD)/checks/fill_hole.def $(BUILD)/6_final.def
+	! $(PYTHON) scripts/fill_holes.py $(BUILD)/checks/fill_hole.def
 	! SCAN_BREAK=3 scripts/scan_shift.sh $(BUILD)/6_final.v $(BUILD)/checks/scan_shift_broken
 
 # ----------------------------------------------------------------------------
@@ -209,6 +214,48 @@ tool-versions:
 
 clean:
 	rm -rf $(BUILD)
+
+# ----------------------------------------------------------------------------
+# B-stepping ECO
+# ----------------------------------------------------------------------------
+# The ECO works on the routed A-stepping database and writes its own folder.
+# Its GDS is taken as it stands when the checks run there, since that folder
+# holds none of the A stages.
+BUILD_ECO   ?= build/aligner_eco
+ECO_INPUTS  := $(BUILD)/6_final.odb $(SETUP) flow/eco.tcl flow/eco_timing.tcl flow/eco_route_buffers.tcl \
+               tools/eco_edits.tcl $(SDC)
+
+.PHONY: eco eco-plan signoff-eco equivalence-eco
+
+eco: $(BUILD_ECO)/6_final.gds
+
+$(BUILD_ECO)/stamps/eco.sha: FORCE | $(BUILD)/6_final.def
+	@mkdir -p $(@D)
+	@cat $(ECO_INPUTS) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(BUILD_ECO)/6_final.def: $(BUILD_ECO)/stamps/eco.sha
+	@mkdir -p $(BUILD_ECO)/logs
+	ECO_DIR=$(BUILD_ECO) $(LAYOUT_RUN) flow/eco.tcl 2>&1 | tee $(BUILD_ECO)/logs/6_eco.log
+
+$(BUILD_ECO)/6_final.gds: $(BUILD_ECO)/6_final.def scripts/merge_gds.py
+	klayout -zz -rd def_file=$(BUILD_ECO)/6_final.def -rd out=$@ -r scripts/merge_gds.py 2>&1 \
+	    | grep -v "No mapping for purpose" | tee $(BUILD_ECO)/logs/6_gds.log
+
+# Hold and slew misses of the A database under the B constraints
+eco-plan: $(BUILD)/6_final.def
+	for mode in func shift; do \
+	    MODE=$$mode $(LAYOUT_RUN) scripts/eco_plan.tcl 2>&1 | tee $(BUILD)/logs/eco_plan_$$mode.log || exit 1; \
+	done
+
+signoff-eco: $(BUILD_ECO)/6_final.gds
+	status=0; \
+	signoff run signoff/aligner_eco.toml --out build/signoff-eco -j 4 || status=1; \
+	STEPPING=B $(MAKE) checks BUILD=$(BUILD_ECO) -o $(BUILD_ECO)/6_final.gds || status=1; \
+	exit $$status
+
+equivalence-eco: $(BUILD_ECO)/6_final.def
+	$(call EQUIV_STEPS,$(realpath $(BUILD_ECO))/equivalence,$(BUILD_ECO)/6_final.v,$(BUILD)/stages)
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -302,45 +349,3 @@ views-check-fails: views $(VIEWS)/check/wrapper.v
 	! $(PYTHON) scripts/views_compare.py $(VIEWS)/check/ports_block_slow.tsv \
 	    $(VIEWS)/check/bad/ports_model_fast_on_slow.tsv > $(VIEWS)/check/bad/corner.log
 	grep -m 3 "^FAIL .* difference" $(VIEWS)/check/bad/corner.log
-
-# ----------------------------------------------------------------------------
-# B-stepping ECO
-# ----------------------------------------------------------------------------
-# The ECO works on the routed A-stepping database and writes its own folder.
-# Its GDS is taken as it stands when the checks run there, since that folder
-# holds none of the A stages.
-BUILD_ECO   ?= build/aligner_eco
-ECO_INPUTS  := $(BUILD)/6_final.odb $(SETUP) flow/eco.tcl flow/eco_timing.tcl flow/eco_route_buffers.tcl \
-               tools/eco_edits.tcl $(SDC)
-
-.PHONY: eco eco-plan signoff-eco equivalence-eco
-
-eco: $(BUILD_ECO)/6_final.gds
-
-$(BUILD_ECO)/stamps/eco.sha: FORCE | $(BUILD)/6_final.def
-	@mkdir -p $(@D)
-	@cat $(ECO_INPUTS) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
-
-$(BUILD_ECO)/6_final.def: $(BUILD_ECO)/stamps/eco.sha
-	@mkdir -p $(BUILD_ECO)/logs
-	ECO_DIR=$(BUILD_ECO) $(LAYOUT_RUN) flow/eco.tcl 2>&1 | tee $(BUILD_ECO)/logs/6_eco.log
-
-$(BUILD_ECO)/6_final.gds: $(BUILD_ECO)/6_final.def scripts/merge_gds.py
-	klayout -zz -rd def_file=$(BUILD_ECO)/6_final.def -rd out=$@ -r scripts/merge_gds.py 2>&1 \
-	    | grep -v "No mapping for purpose" | tee $(BUILD_ECO)/logs/6_gds.log
-
-# Hold and slew misses of the A database under the B constraints
-eco-plan: $(BUILD)/6_final.def
-	for mode in func shift; do \
-	    MODE=$$mode $(LAYOUT_RUN) scripts/eco_plan.tcl 2>&1 | tee $(BUILD)/logs/eco_plan_$$mode.log || exit 1; \
-	done
-
-signoff-eco: $(BUILD_ECO)/6_final.gds
-	status=0; \
-	signoff run signoff/aligner_eco.toml --out build/signoff-eco -j 4 || status=1; \
-	STEPPING=B $(MAKE) checks BUILD=$(BUILD_ECO) -o $(BUILD_ECO)/6_final.gds || status=1; \
-	exit $$status
-
-equivalence-eco: $(BUILD_ECO)/6_final.def
-	$(call EQUIV_STEPS,$(realpath $(BUILD_ECO))/equivalence,$(BUILD_ECO)/6_final.v,$(BUILD)/stages)
