@@ -488,3 +488,68 @@ requirements' figure of about 32,000 was an estimate made before trial
 synthesis. The cell count in the sign-off limits (64,000) is a ceiling for the
 size check, which judges the synthesized cells against 1.5 times it, and not
 the plan. The choice is recorded in runs/ (run R01).
+
+10 B-Stepping
+=============
+
+The B-stepping is an ECO on the routed A-stepping database. Its sign-off
+rules follow fast-corner correlation on the previous camera SoC, and they
+raise the hold uncertainty and lower the data transition limit. The
+A-stepping tapes out on the rules of sections 6 and 8, so both databases are
+delivered. The RTL, the constraint files and the flow scripts of the
+A-stepping are unchanged, and make rebuilds the A database exactly.
+
+10.1 Targets
+------------
+
+The targets of the B-stepping are given in the following table, beside those
+of the A-stepping.
+
+===========================  ============  ============
+Target                       A-stepping    B-stepping
+===========================  ============  ============
+Setup uncertainty            250 ps        250 ps
+Hold uncertainty             40 ps         60 ps
+Data transition limit        1.0 ns        0.75 ns
+Hold-buffer area, of cells   10%           10%
+Instances moved by the ECO   none          2% at most
+===========================  ============  ============
+
+Setup must pass at the slow corner. Hold must pass at the slow, typical and
+fast corners in modes ``func`` and ``shift``, and no pin may be over the
+transition limit at any corner in either mode.
+
+10.2 Constraints
+----------------
+
+Both steppings read the same constraint files. The Tcl variable ``stepping``,
+or else the environment variable ``STEPPING``, selects the hold uncertainty
+and the transition limit of 10.1, and is ``A`` when neither is set. Every
+other constraint is the same in both steppings.
+
+10.3 Frozen design
+------------------
+
+The clock tree (its cells, places and sinks), the macros, the pins, the power
+grid and the outline of the A database are kept. The ECO may add and resize
+cells and may move at most 2% of the A database's instances. Only changed
+cells are placed, and only their nets are routed again, after which antenna
+repair and fill are repeated. The ECO netlist must be proved equivalent to
+the RTL, and the B database is signed off on a configuration of its own,
+with the limits of 10.1 and a frozen table whose start is the A database.
+
+10.4 Repair margins
+-------------------
+
+The ECO decides on sign-off's extraction with the capacitance scaled for each
+corner. Its own extraction reads about 2% more wire capacitance than
+sign-off's, and its setup slack lies within 0.08 ns of sign-off's, so it aims
+at 0.675 ns of transition (10% under the limit) and at 25 ps of hold slack.
+Input port paths are the exception. The ECO times all corners in one
+session, where the port budgets count from one reference register, and it
+reads their hold up to 73 ps better at the fast corner than sign-off does.
+
+A net that crosses a record band has no vertical routing layer over the
+macros and is routed round through the spine, at up to six times the length
+of its pin box. Repeaters for such a net are placed along its routed path
+every 700 um, off the macros, rather than along its pin box.
