@@ -130,27 +130,33 @@ has no port buffer, which the flow restores from L7. The die area of L6,
 the rebuilt A layout meets. The goal on iteration cycles was not measured,
 since the bench was not run.
 
-The ECO times three corners in one session, and there the port budgets
-count from one reference register for all corners. Sign-off takes one for
-each corner. It reads the hold of ``tpl_data[124]`` on R10 at 0.030 ns at the
-fast corner where the ECO reads 0.103 ns, and at 0.125 ns at the slow corner
-where the ECO reads 0.353 ns. The 25 ps margin does not cover that on input
-port paths, and the port row of the class table is only a guide.
+Input port paths read better in the ECO than in sign-off. The budgets count
+from a reference register that the sign-off helper picks near the mean clock
+arrival, and in the layout tool it picks another one. On R10 that is
+``u_ahb_regs.u_bridge.hold_rdata[18]``, clocked 0.210 ns later at the slow
+corner than sign-off's ``u_mac_array.g_cell[4].u_cell.product[20]``. Sign-off
+reads the hold of ``tpl_data[124]`` at 0.125 ns at the slow corner where the
+ECO reads 0.353 ns (0.328 ns with the slow corner alone), and at 0.030 ns at
+the fast corner where the ECO reads 0.103 ns. The 25 ps margin does not cover
+that, so the port row of the class table is only a guide, and the other
+stages' repairs read port paths the same way.
 
 Run only on R10: placement, routing, antenna, slack, electrical, frozen,
-equiv, rtl and goals. Not run: DRC, LVS, power, IR drop, clocks, crossings,
-the bench and gate-level simulation. Of the project's checks, the hold-buffer
+equiv, rtl and goals, and in a second run sdc, constrained, exceptions,
+clocks, corners and parasitics, which all pass. Not run: DRC, LVS, power,
+IR drop, structure, crossings, the bench and gate-level simulation. Of the project's checks, the hold-buffer
 area, TopMetal2 spacing, fill holes and the scan shift pass. The clock check
 fails its new 0.2 ns skew limit on the frozen tree (0.625 ns at the slow
 corner, 0.611 ns on L6 itself).
 
 The equivalence check of the routed netlist against the RTL
 (``make equivalence-eco``) ran out of its 900 s budget with no answer, which
-is no pass. The same job on the routed netlist of L6 ends the same way, with
-37,452 register inputs among its compare points where the placed netlist
-proves in seconds, so the routed netlists and not the ECO's edits exceed the
-budget. Sign-off's ``equiv`` and ``rtl`` checks prove R10.
+is no pass, and a copy of the job with 3,600 s ended the same way. The job
+on the routed netlist of L6 also ends without an answer, with 37,452 register
+inputs among its compare points where the placed netlist proves in seconds,
+so the routed netlists and not the ECO's edits exceed the budget. Sign-off's
+``equiv`` and ``rtl`` checks prove R10.
 
 The ECO took 2 min 20 s for two rounds with four threads, and 3 min 30 s
-with the GDS. Sign-off's groups above took 19 min, and the equivalence check
-15 min to its budget.
+with the GDS. Sign-off's two runs took 19 and 12 min, and the equivalence check
+15 min (60 min in the copy) to its budget.

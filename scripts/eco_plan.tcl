@@ -97,11 +97,11 @@ set worst_window 0.5
 # ----------------------------------------------------------------------------
 # Hold
 # ----------------------------------------------------------------------------
-# The port budgets count from one reference register for all three corners
-# here, while sign-off takes one for each corner. Input port paths then read
-# better than in sign-off (tpl_data[124] on R10: 0.353 against 0.125 ns at
-# the slow corner, 0.103 against 0.030 ns at the fast one), so the port class
-# is only a guide.
+# The port budgets count from a reference register that the sign-off helper
+# picks here as another one than in sign-off, clocked up to 0.21 ns later, so
+# input port paths read better than in sign-off (tpl_data[124] on R10: 0.353
+# against 0.125 ns at the slow corner, 0.103 against 0.030 ns at the fast
+# one). The port class is only a guide.
 set counts [dict create]
 set worst  [dict create]
 set listing [open $out_dir/hold_ends.txt w]
