@@ -545,9 +545,10 @@ The ECO decides on sign-off's extraction with the capacitance scaled for each
 corner. Its own extraction reads about 2% more wire capacitance than
 sign-off's, and its setup slack lies within 0.08 ns of sign-off's, so it aims
 at 0.675 ns of transition (10% under the limit) and at 25 ps of hold slack.
-Input port paths are the exception. The ECO times all corners in one
-session, where the port budgets count from one reference register, and it
-reads their hold up to 73 ps better at the fast corner than sign-off does.
+Input port paths are the exception. Their budgets count from a reference
+register near the mean clock arrival, and the layout tool picks a different
+one from sign-off's, so the ECO reads their hold up to 73 ps better at the
+fast corner than sign-off does.
 
 A net that crosses a record band has no vertical routing layer over the
 macros and is routed round through the spine, at up to six times the length
