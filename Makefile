@@ -10,6 +10,7 @@ SHELL       := /bin/bash
 DESIGN      := aligner
 FILE_LIST   ?= rtl/files.f
 BUILD       ?= build/$(DESIGN)
+BUILD_ECO   ?= build/$(DESIGN)_eco
 STAMPS      := $(BUILD)/stamps
 MACROS      := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist
 PYTHON      ?= python3
@@ -162,10 +163,14 @@ early: $(BUILD)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.def
 
 # The whole sign-off runs once per layout, the timing groups between layouts.
-signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.png
+# Both databases are built first: the A-stepping one and the B-stepping ECO
+# on it. Each is signed off on its own configuration and checked by the
+# project's scripts, and every step runs even after a failure.
+signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.png $(BUILD_ECO)/6_final.gds
 	status=0; \
-	signoff run signoff/$(DESIGN).toml --out build/signoff-full -j 4 || status=1; \
+	signoff run signoff/$(DESIGN).toml --out build/signoff-A -j 4 || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) signoff-eco || status=1; \
 	exit $$status
 
 signoff-timing: $(BUILD)/6_final.def
@@ -221,7 +226,6 @@ clean:
 # The ECO works on the routed A-stepping database and writes its own folder.
 # Its GDS is taken as it stands when the checks run there, since that folder
 # holds none of the A stages.
-BUILD_ECO   ?= build/aligner_eco
 ECO_INPUTS  := $(BUILD)/6_final.odb $(SETUP) flow/eco.tcl flow/eco_timing.tcl flow/eco_route_buffers.tcl \
                tools/eco_edits.tcl $(SDC)
 
@@ -250,7 +254,7 @@ eco-plan: $(BUILD)/6_final.def
 
 signoff-eco: $(BUILD_ECO)/6_final.gds
 	status=0; \
-	signoff run signoff/aligner_eco.toml --out build/signoff-eco -j 4 || status=1; \
+	signoff run signoff/$(DESIGN)_eco.toml --out build/signoff-B -j 4 || status=1; \
 	STEPPING=B $(MAKE) checks BUILD=$(BUILD_ECO) -o $(BUILD_ECO)/6_final.gds || status=1; \
 	exit $$status
 
