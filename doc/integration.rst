@@ -56,21 +56,22 @@ pin is a 0.20 um wide, 0.72 um deep rectangle at the edge, on one of the two
 routing layers of that edge's direction. The pins are given in the following
 table. The span is the stretch of the edge that the floorplan opens to each
 group, measured from the origin. The split between the two layers of an edge
-is left to pin placement, and the figures are those of the routed layout L6.
+is left to pin placement, and the figures are those of the routed A database
+(layout L11).
 The abstract of the delivered database gives the exact shapes.
 
 =====  ============================================  ====  ==============  =========================
-Edge   Ports                                         Pins  Layers on L6    Span from the origin (um)
+Edge   Ports                                         Pins  Layers on L11   Span from the origin (um)
 =====  ============================================  ====  ==============  =========================
-west   ``core_rst_n``, ``smp_valid``,                  15  Metal3 15       y 1,087.08 to 1,218.72
-       ``smp_ready``, ``smp_data``
-west   ``core_clk``, ``upd_valid``, ``upd_ready``,    179  Metal3 112,     y 523.86 to 688.62
-       ``upd_param``, ``upd_scale``,                       Metal5 67
+west   ``core_rst_n``, ``smp_valid``,                  15  Metal3 12,      y 1,087.08 to 1,218.72
+       ``smp_ready``, ``smp_data``                         Metal5 3
+west   ``core_clk``, ``upd_valid``, ``upd_ready``,    179  Metal3 123,     y 523.86 to 688.62
+       ``upd_param``, ``upd_scale``,                       Metal5 56
        ``upd_residual``
-south  ``tpl_valid``, ``tpl_ready``, ``tpl_data``     130  Metal2 90,      x 794.56 to 1,377.92
-                                                           Metal4 40
-north  ``ahb_clk``, ``ahb_rst_n`` and the AHB-Lite     96  Metal2 62,      x 896.89 to 1,275.59
-       slave ports                                         Metal4 34
+south  ``tpl_valid``, ``tpl_ready``, ``tpl_data``     130  Metal2 64,      x 794.56 to 1,377.92
+                                                           Metal4 66
+north  ``ahb_clk``, ``ahb_rst_n`` and the AHB-Lite     96  Metal2 63,      x 896.89 to 1,275.59
+       slave ports                                         Metal4 33
 east   ``test_mode``, ``scan_en``, ``scan_in``,        18  Metal3 14,      y 523.86 to 688.62
        ``scan_out``                                        Metal5 4
 =====  ============================================  ====  ==============  =========================
@@ -163,21 +164,21 @@ The port budgets of section 6 count from the mean arrival of each clock at the
 block's registers. The chip's clock tree must therefore treat each clock pin
 of the block as a sink with that insertion delay, so that the warper's and the
 bus's registers are clocked together with the block's. The SRAMs are clocked
-about 0.5 ns ahead of the registers at the slow corner, which the early end of
-the ``core_clk`` range shows. The figures are given in the following table.
-The range is read from the timing models of layout L6 at their smallest input
-slew.
+about 0.5 ns ahead of the registers at the slow corner, and are not counted
+in these means. The mean arrivals are given in the
+following table. They are those of the routed A database (layout L11) as the
+view check of section 8 reads them, with no driving cell at the clock ports.
 
-=========  ============  =======================  ==================
-Corner     Clock         Range on L6 (ns)         Mean arrival (ns)
-=========  ============  =======================  ==================
-slow       ``core_clk``  1.441 to 2.511           FIGURE
-slow       ``ahb_clk``   0.470 to 0.498           FIGURE
-typical    ``core_clk``  0.931 to 1.668           FIGURE
-typical    ``ahb_clk``   0.308 to 0.333           FIGURE
-fast       ``core_clk``  0.629 to 1.167           FIGURE
-fast       ``ahb_clk``   0.215 to 0.237           FIGURE
-=========  ============  =======================  ==================
+=========  ============  ==================
+Corner     Clock         Mean arrival (ns)
+=========  ============  ==================
+slow       ``core_clk``  2.419
+slow       ``ahb_clk``   0.521
+typical    ``core_clk``  1.508
+typical    ``ahb_clk``   0.334
+fast       ``core_clk``  0.993
+fast       ``ahb_clk``   0.231
+=========  ============  ==================
 
 The ECO of the B-stepping keeps the clock tree, so the same figures apply to
 both databases.
@@ -335,8 +336,8 @@ records this.
 
 Each clock pin carries the range of its tree (``min_clock_tree_path`` and
 ``max_clock_tree_path``, section 5.2) and a least period, which the chip's
-timing checks against its clock. On layout L6 the least period of ``core_clk``
-is 8.360 ns at the slow corner. The model has no arcs for the exceptions
+timing checks against its clock. On layout L11 the least period of
+``core_clk`` is 8.154 ns at the slow corner. The model has no arcs for the exceptions
 between the two clocks, whose paths lie inside the block. ``core_rst_n`` keeps
 a setup arc to ``core_clk`` that counts the clock's latency. Inside the block
 the port is bounded without that latency (section 6), and sign-off checks it
@@ -398,17 +399,17 @@ slack of each port must agree within 20 ps. The clock ports are judged through
 the arcs of the other ports, and the setup of ``core_rst_n`` is left out for
 the reason given in section 8.3.
 
-The views of layout L6 passed both checks. The model results are given in the
+The views of layout L11, the routed A database, passed both checks. The model results are given in the
 following table, where a negative difference means that the model gives less
 slack than the block.
 
-=========  ======  ==========================  ============================  ======
-Corner     Checks  Worst setup difference      Worst hold difference         Result
-=========  ======  ==========================  ============================  ======
-slow       848     -5.7 ps (``smp_ready``)     -4.3 ps (``smp_ready``)       pass
-typical    848     -1.7 ps (``haddr[4]``)      -2.5 ps (``smp_ready``)       pass
-fast       848     -2.0 ps (``haddr[4]``)      -0.9 ps (``upd_param[25]``)   pass
-=========  ======  ==========================  ============================  ======
+=========  ======  ==========================  ==============================  ======
+Corner     Checks  Worst setup difference      Worst hold difference           Result
+=========  ======  ==========================  ==============================  ======
+slow       848     -5.3 ps (``smp_ready``)     -3.9 ps (``smp_ready``)         pass
+typical    848     -1.3 ps (``hrdata[23]``)    -2.5 ps (``upd_residual[2]``)   pass
+fast       848     -1.4 ps (``hsize[0]``)      -1.3 ps (``scan_out[6]``)       pass
+=========  ======  ==========================  ==============================  ======
 
 ``make views-check-fails`` shows each check failing on a bad input. An
 abstract with a TopMetal2 obstruction and one with ``smp_data[0]`` moved to
@@ -422,8 +423,7 @@ The models cover the functional mode only. No scan shift model is written, so
 the chip's shift timing across the block's edge rests on the 2 ns budgets of
 the scan ports. The read-back compares each model with the layout tool's
 timing of the block, not with sign-off's. The figures of this section come
-from views of layout L6, which has the outline from before the freeze
-(2,173.92 um wide), and the views of the delivered databases are written and
+from the views of layout L11, and the views of the B database are written and
 checked by the same targets.
 
 9 A and B databases
