@@ -195,9 +195,22 @@ dict for {macro_name iterms} $macro_pins {
     set copy [odb::dbInst_create $block $gate_master ${macro_name}_clock_gate]
     $copy setLocation [expr {int($pin_x * $dbu)}] [expr {int($pin_y * $dbu)}]
     $copy setPlacementStatus PLACED
-    foreach pin {GATE SCE} {
-        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-    }
+    [$copy findITerm SCE] connect [[$gate findITerm SCE] getNet]
+
+    # The copy stands at the SRAM, far from the register that drives the
+    # enable, so the enable gets a buffer of its own beside the copy. With
+    # the copy on the very nets of the original gate, sign-off's logic check
+    # found no partner for it in the RTL (layout L11). The repairs keep the
+    # buffer and its net.
+    set enable [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${macro_name}_clock_enable]
+    $enable setLocation [expr {int($pin_x * $dbu)}] [expr {int($pin_y * $dbu)}]
+    $enable setPlacementStatus PLACED
+    set enable_net [odb::dbNet_create $block ${macro_name}_clock_enable_out]
+    [$enable findITerm A] connect [[$gate findITerm GATE] getNet]
+    [$enable findITerm X] connect $enable_net
+    [$copy findITerm GATE] connect $enable_net
+    $enable setDoNotTouch 1
+    $enable_net setDoNotTouch 1
     [$copy findITerm CLK] connect $best
     set macro_net [odb::dbNet_create $block ${macro_name}_clock]
     $macro_net setSigType CLOCK
