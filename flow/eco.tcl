@@ -41,6 +41,7 @@ set hold_margin    0.025
 set setup_margin   0.05
 set slew_margin    10
 set slew_aim       0.675
+set slew_limit     [expr {$slew_aim / (1.0 - $slew_margin / 100.0)}]
 set detour_ratio   1.5
 set repeater_step  700
 set repeater_cell  sg13g2_buf_8
@@ -52,9 +53,9 @@ set fill_masters   {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set_thread_count 4
 
 # Global route, as in the routing stage
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment Metal2 0.4
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4-Metal5 0.1
 
 # ----------------------------------------------------------------------------
 # Frozen cells and nets
@@ -252,16 +253,22 @@ proc measure {label} {
     foreach corner [dict keys $::timing_corners] {
         set report $::work_dir/${label}_slew_$corner.rpt
         report_check_types -max_slew -violators -corner $corner -digits 4 -no_line_splits > $report
+        set_max_transition $::slew_aim [current_design]
+        report_check_types -max_slew -violators -corner $corner -digits 4 -no_line_splits > $report.aim
+        set_max_transition $::slew_limit [current_design]
         set hold_ends [find_timing_paths -path_delay min -corner $corner -group_path_count 1000000 \
             -endpoint_path_count 1 -slack_max 0]
         set worst_hold  [lindex [find_timing_paths -path_delay min -corner $corner -sort_by_slack] 0]
         set worst_setup [lindex [find_timing_paths -path_delay max -corner $corner -sort_by_slack] 0]
         dict set figures $corner slew  [dict size [slew_misses $report]]
+        dict set figures $corner slew_aim [dict size [slew_misses $report.aim]]
+        dict set figures $corner near_hold [llength [find_timing_paths -path_delay min -corner $corner \
+            -group_path_count 1000000 -endpoint_path_count 1 -slack_max $::hold_margin]]
         dict set figures $corner hold  [llength $hold_ends]
         dict set figures $corner worst_hold  [get_property $worst_hold slack]
         dict set figures $corner worst_setup [get_property $worst_setup slack]
-        append line [format " %s slew %d hold %d (worst %.3f) setup %.3f;" $corner \
-            [dict get $figures $corner slew] [dict get $figures $corner hold] \
+        append line [format " %s slew %d (over aim %d) hold %d (worst %.3f) setup %.3f;" $corner \
+            [dict get $figures $corner slew] [dict get $figures $corner slew_aim] [dict get $figures $corner hold] \
             [dict get $figures $corner worst_hold] [dict get $figures $corner worst_setup]]
     }
     puts $line
@@ -278,6 +285,16 @@ proc limits_met {figures} {
     return 1
 }
 
+# The rounds go on to the aims, which leave room for the difference between
+# this extraction and sign-off's: slew under 0.675 ns and hold slack over
+# 25 ps.
+proc aims_met {figures} {
+    dict for {corner values} $figures {
+        if {[dict get $values slew_aim] || [dict get $values near_hold] || [dict get $values worst_setup] < 0} { return 0 }
+    }
+    return 1
+}
+
 # ----------------------------------------------------------------------------
 # Rounds
 # ----------------------------------------------------------------------------
@@ -289,7 +306,7 @@ set round 0
 while 1 {
     extract_as_signoff $work_dir/round$round
     set figures [measure round$round]
-    if {[limits_met $figures] || $round == $eco_rounds} break
+    if {[aims_met $figures] || $round == $eco_rounds} break
     incr round
 
     set state [cell_state]
@@ -357,7 +374,8 @@ foreach name [dict get $changes added] {
 
 set summary [open $eco_dir/6_eco_summary.txt w]
 foreach channel [list stdout $summary] {
-    puts $channel [format "rounds               %d, limits %s" $round [expr {[limits_met $figures] ? "met" : "not met"}]]
+    puts $channel [format "rounds               %d, limits %s, aims %s" $round \
+        [expr {[limits_met $figures] ? "met" : "not met"}] [expr {[aims_met $figures] ? "met" : "not met"}]]
     puts $channel [format "cells at the start   %d" $start_count]
     puts $channel [format "cells added          %d" [llength [dict get $changes added]]]
     puts $channel [format "hold buffers added   %d, %.1f um2" $hold_cells $hold_area]
@@ -365,8 +383,9 @@ foreach channel [list stdout $summary] {
     puts $channel [format "cells moved          %d, %.2f%% of the start (limit %.0f%%)" \
         [llength [dict get $changes moved]] [expr {100 * $moved_share}] [expr {100 * $moved_limit}]]
     dict for {corner values} $figures {
-        puts $channel [format "%-5s slew over limit %d, hold failing %d, worst hold %.3f ns, worst setup %.3f ns" \
-            $corner [dict get $values slew] [dict get $values hold] [dict get $values worst_hold] [dict get $values worst_setup]]
+        puts $channel [format "%-5s slew over limit %d, over aim %d, hold failing %d, worst hold %.3f ns, worst setup %.3f ns" \
+            $corner [dict get $values slew] [dict get $values slew_aim] [dict get $values hold] \
+            [dict get $values worst_hold] [dict get $values worst_setup]]
     }
 }
 close $summary
