@@ -21,6 +21,7 @@ R08    routed L6, whole sign-off     14721d8   0.334     0         0.046      n/
 R09    parasitic correlation, L6     06618ef   n/a       n/a       n/a        n/a       n/a    n/a
 R11    routed L9, timing sign-off    dda9cab+  0.248     0         0.093      8,715     n/a    n/a
 R12    routed L10, timing sign-off   24cc118   0.671     0         0.093      5,342     n/a    n/a
+R13    routed L11, whole sign-off    a950d85   0.543     0         0.088      5,765     0      1,005,328
 =====  ============================  ========  ========  ========  =========  ========  =====  ==========
 
 R11's layout came from commit dda9cab with Metal5 closed over the record
