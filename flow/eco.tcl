@@ -302,11 +302,23 @@ proc aims_met {figures} {
 # patches.
 file delete $work_dir/rounds.txt
 write_outputs
+# A round that meets the limits but brings no pin under the aim ends the
+# rounds, since the next one can undo what this one gained (two pins over
+# the limit after a third round on layout L14).
+proc over_aim {figures} {
+    set count 0
+    dict for {corner values} $figures { incr count [dict get $values slew_aim] }
+    return $count
+}
+
 set round 0
+set last_over_aim -1
 while 1 {
     extract_as_signoff $work_dir/round$round
     set figures [measure round$round]
     if {[aims_met $figures] || $round == $eco_rounds} break
+    if {[limits_met $figures] && $last_over_aim >= 0 && [over_aim $figures] >= $last_over_aim} break
+    set last_over_aim [over_aim $figures]
     incr round
 
     set state [cell_state]
