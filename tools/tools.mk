@@ -34,6 +34,29 @@ $(call EQUIV_SETUP,$(1),$(2),$(3))
 	cd $(1) && { eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -n 5 eqcheck.log; test $$status -eq 1; }
 endef
 
+# Routed netlist against the placed one, registers paired by name.
+# $(1) real folder of the check, $(2) placed netlist, $(3) routed netlist
+define EQUIV_ROUTED_SETUP
+	rm -rf $(1) && mkdir -p $(1)/in
+	cp $(2) $(1)/in/placed.v
+	cp $(3) $(1)/in/net.v
+	sed "s|LIBERTY_FILES|$(foreach l,$(KIT_LIBS),'$(l)',)|; s|,\]|]|" tools/eqcheck_routed.yaml > $(1)/job.yaml
+endef
+
+define EQUIV_ROUTED_STEPS
+$(call EQUIV_ROUTED_SETUP,$(1),$(2),$(3))
+	cd $(1) && eqcheck --config job.yaml 2>&1 | tee $(1)/eqcheck.log
+endef
+
+# Under cloned_gates a difference ends in exit 2, since no trace can be
+# replayed through the gate copies, so the diagnosis must also name the
+# port $(4) among the points that differ.
+define EQUIV_ROUTED_DIFFERS
+$(call EQUIV_ROUTED_SETUP,$(1),$(2),$(3))
+	cd $(1) && { eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; grep diagnosis eqcheck.log | head -n 3; tail -n 1 eqcheck.log; \
+	    test $$status -eq 1 -o $$status -eq 2 && grep -qE "diagnosis: points that differ.*[:,] $(4)(,|$$)" eqcheck.log; }
+endef
+
 TOOL_VERSIONS  = gatesyn --version; laypnr --version; eqcheck --version; poppy --version
 
 # Four-state reset check of the control outputs
