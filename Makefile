@@ -26,7 +26,7 @@ export BUILD_DIR := $(BUILD)
 export NETLIST   := $(BUILD)/1_synth.v
 
 .PHONY: all synth floorplan global-place place cts route finish gds check-floorplan check-placed check-floorplan-fails density \
-        check-flow ci-flow ci equivalence equivalence-fails signoff signoff-timing checks checks-fail early picture final-picture congestion-map \
+        check-flow ci-flow ci equivalence equivalence-fails equivalence-routed equivalence-routed-fails signoff signoff-timing checks checks-fail early picture final-picture congestion-map \
         tool-versions clean FORCE
 .DELETE_ON_ERROR:
 
@@ -157,6 +157,22 @@ equivalence-fails: $(BUILD)/3_1_global_place.odb
 	$(call EQUIV_DIFFERS,$(realpath $(BUILD))/equivalence_fails,$(BUILD)/3_1_global_place_inverted.v,$(BUILD)/stages)
 
 # ----------------------------------------------------------------------------
+# Equivalence of the routed netlist
+# ----------------------------------------------------------------------------
+# The routed netlist is proved equal to the placed netlist with registers
+# paired by name, and the placed job above proves that one equal to the RTL.
+# The SRAM clock gate copies of the clock tree stage have no counterpart in
+# the RTL, so each is paired with its source gate in the placed netlist.
+equivalence-routed: equivalence $(BUILD)/6_final.def
+	$(call EQUIV_ROUTED_STEPS,$(realpath $(BUILD))/equivalence_routed,$(BUILD)/3_1_global_place.v,$(BUILD)/6_final.v)
+
+# A copy of the routed netlist with the driver of smp_ready inverted must be
+# found unequal at that port.
+equivalence-routed-fails: $(BUILD)/6_final.def
+	$(PYTHON) scripts/invert_port.py smp_ready $(BUILD)/6_final.v > $(BUILD)/6_final_inverted.v
+	$(call EQUIV_ROUTED_DIFFERS,$(realpath $(BUILD))/equivalence_routed_fails,$(BUILD)/3_1_global_place.v,$(BUILD)/6_final_inverted.v,smp_ready)
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 early: $(BUILD)/3_place.odb
@@ -258,8 +274,10 @@ signoff-eco: $(BUILD_ECO)/6_final.gds
 	STEPPING=B $(MAKE) checks BUILD=$(BUILD_ECO) -o $(BUILD_ECO)/6_final.gds || status=1; \
 	exit $$status
 
-equivalence-eco: $(BUILD_ECO)/6_final.def
-	$(call EQUIV_STEPS,$(realpath $(BUILD_ECO))/equivalence,$(BUILD_ECO)/6_final.v,$(BUILD)/stages)
+# The ECO keeps the placed netlist of the A database, so the chain of
+# equivalence-routed serves.
+equivalence-eco: equivalence $(BUILD_ECO)/6_final.def
+	$(call EQUIV_ROUTED_STEPS,$(realpath $(BUILD_ECO))/equivalence,$(BUILD)/3_1_global_place.v,$(BUILD_ECO)/6_final.v)
 
 # ----------------------------------------------------------------------------
 # Hand-off views
