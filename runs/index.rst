@@ -19,7 +19,7 @@ R06    routed L1b, whole sign-off    94e2cf2   -0.193    -0.595    -0.055     29
 R07    routed L4, timing sign-off    4f5f79f   0.284     0         0.037      n/a       n/a    978,317
 R08    routed L6, whole sign-off     14721d8   0.334     0         0.046      n/a       3,503  978,303
 R09    parasitic correlation, L6     06618ef   n/a       n/a       n/a        n/a       n/a    n/a
-R10    B ECO trial on L6, partial   0f68dd7   0.289     0         0.030      n/a       n/a    n/a
+R10    B ECO trial on L6, partial    0f68dd7   0.289     0         0.030      n/a       n/a    n/a
 R11    routed L9, timing sign-off    dda9cab+  0.248     0         0.093      8,715     n/a    n/a
 R12    routed L10, timing sign-off   24cc118   0.671     0         0.093      5,342     n/a    n/a
 R13    routed L11, whole sign-off    a950d85   0.543     0         0.088      5,765     0      1,005,328
@@ -29,8 +29,8 @@ R15    B ECO on L14, whole sign-off  7ff8dbf   0.944     0         0.084      n/
 
 R11's layout came from commit dda9cab with Metal5 closed over the record
 banks for the global router, which was never committed (see its record).
-R09 and R10 read layouts that other runs made. The hold figures of R10 and R15 are at the B-stepping's 60 ps of
-uncertainty, all others at 40 ps. Runs are numbered R01
+R09 and R10 read layouts that other runs made. The hold figures of R10
+and R15 are at the B-stepping's 60 ps of uncertainty, all others at 40 ps. Runs are numbered R01
 upwards and layouts L1 upwards, so that a run names the layout that it read. The records of R06 and R07 share one file, as do
 the layouts L1 to L4 that they compare. DRC counts the kit deck's markers.
 R07's area is the cell area that the
