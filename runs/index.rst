@@ -27,14 +27,16 @@ R14    routed L14, whole sign-off    baecf40   0.941     0         0.076      4,
 R15    B ECO on L14, whole sign-off  7ff8dbf   0.944     0         0.084      n/a       0      1,000,584
 =====  ============================  ========  ========  ========  =========  ========  =====  ==========
 
-R11's layout came from commit dda9cab with Metal5 closed over the record
-banks for the global router, which was never committed (see its record).
-R09 and R10 read layouts that other runs made. The hold figures of R10
-and R15 are at the B-stepping's 60 ps of uncertainty, all others at 40 ps. Runs are numbered R01
-upwards and layouts L1 upwards, so that a run names the layout that it read. The records of R06 and R07 share one file, as do
-the layouts L1 to L4 that they compare. DRC counts the kit deck's markers.
-R07's area is the cell area that the
-hold-buffer check read on layout L3, whose netlist L4 changes only by its
-slew repair. R01's slack is the synthesis estimate with ideal clocks and fan-out wires,
-before any repair, and its area excludes buffers and inverters. R02's hold is
-before the clock tree.
+Runs are numbered R01 upwards and layouts L1 upwards, so that a run names
+the layout that it read. R09 and R10 read layouts that other runs made. The
+records of R06 and R07 share one file, as do the layouts L1 to L4 that they
+compare. R11's layout came from commit dda9cab with Metal5 closed over the
+record banks for the global router, which was never committed (see its
+record). Layouts L12 and L13 are described in the record of R14.
+
+DRC counts the kit deck's markers. The hold figures of R10 and R15 are at the
+B-stepping's 60 ps of uncertainty, all others at 40 ps. R07's area is the cell
+area that the hold-buffer check read on layout L3, whose netlist L4 changes
+only by its slew repair. R01's slack is the synthesis estimate with ideal
+clocks and fan-out wires, before any repair, and its area excludes buffers and
+inverters. R02's hold is before the clock tree.
