@@ -133,9 +133,9 @@ and the chip's grid must keep the drop from the pads to those straps within
 the rest of the 3%.
 
 The block was held to the full 3% in its own sign-off, with the workload's
-activity at the typical corner. Its drop in the final sign-off run is FIGURE%
-on ``VDD`` and FIGURE% on ``VSS`` (figure of run RNN). Layout L6 measured
-0.16% on ``VDD`` and 0.13% on ``VSS`` at 53.9 mW in run R08.
+activity at the typical corner. Its drop in the final sign-off run is 0.131%
+on ``VDD`` and 0.122% on ``VSS`` at 57.1 mW (run R14), and 0.133% and 0.125%
+on the B database (run R15).
 
 5 Clocks and resets
 ===================
