@@ -25,6 +25,7 @@ R12    routed L10, timing sign-off   24cc118   0.671     0         0.093      5,
 R13    routed L11, whole sign-off    a950d85   0.543     0         0.088      5,765     0      1,005,328
 R14    routed L14, whole sign-off    baecf40   0.941     0         0.076      4,716     0      998,337
 R15    B ECO on L14, whole sign-off  7ff8dbf   0.944     0         0.084      n/a       0      1,000,584
+R16    release bars, A and B         3a808e8   0.941     0         0.076      n/a       0      998,337
 =====  ============================  ========  ========  ========  =========  ========  =====  ==========
 
 Runs are numbered R01 upwards and layouts L1 upwards, so that a run names
@@ -34,8 +35,10 @@ compare. R11's layout came from commit dda9cab with Metal5 closed over the
 record banks for the global router, which was never committed (see its
 record). Layouts L12 and L13 are described in the record of R14.
 
-DRC counts the kit deck's markers. The hold figures of R10 and R15 are at the
-B-stepping's 60 ps of uncertainty, all others at 40 ps. R07's area is the cell
+DRC counts the kit deck's markers. R16's figures are those of the A
+database, and the B database's equal those of R15. The hold figures of R10
+and R15 are at the B-stepping's 60 ps of uncertainty, all others at 40 ps.
+R07's area is the cell
 area that the hold-buffer check read on layout L3, whose netlist L4 changes
 only by its slew repair. R01's slack is the synthesis estimate with ideal
 clocks and fan-out wires, before any repair, and its area excludes buffers and
