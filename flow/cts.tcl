@@ -20,9 +20,12 @@ set_dont_use $dont_use_cells
 # builder from trading skew for slack, which left 0.7 ns of skew in a trial.
 # The builder keeps back about 170 ps for legalizing and routing, so a bound
 # of 50 ps gives the tightest tree it can build (0.10 ns of register skew on
-# layout L9, against 0.14 ns at 150 ps).
+# layout L9, against 0.14 ns at 150 ps). The builder's own leaf slew aim of
+# 84 ps took 13 to 16 levels to the registers. Leaves aimed at 0.15 ns, far
+# inside the 1.0 ns limit, took 11 to 14 and 0.17 ns less insertion delay,
+# with 0.251 ns of register skew on global routes against 0.274 ns.
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
-    -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.05
+    -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.05 -max_slew 0.15
 
 # ----------------------------------------------------------------------------
 # Constraints after the tree
