@@ -26,6 +26,11 @@ set_thread_count $::env(ROUTE_THREADS)
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # ----------------------------------------------------------------------------
+# Register clock arrivals
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] clock_balance.tcl]
+
+# ----------------------------------------------------------------------------
 # SRAM delay chains
 # ----------------------------------------------------------------------------
 # Tuned ahead of the repair, which then mends the hold and setup that a
