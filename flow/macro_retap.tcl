@@ -10,9 +10,11 @@
 
 set macro_advance   0.5
 set advance_band    0.09
+set tap_reach       800.0
 set block           [ord::get_db_block]
 set dbu             [$block getDefUnits]
 source [file join [file dirname [info script]] .. tools route_edits.tcl]
+source [file join [file dirname [info script]] clock_distance.tcl]
 
 proc pin_of {iterm} {
     get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -110,7 +112,9 @@ proc move_tap {macro_name missing} {
         set arrival [get_property [pin_of $output] arrival_max_rise]
         if {$arrival > $wanted + 0.03} continue
         lassign [$inst getLocation] x y
-        set distance [expr {double(abs($x - $chain_x) + abs($y - $chain_y)) / $dbu}]
+        set distance [clock_distance [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+            [expr {double($chain_x) / $dbu}] [expr {double($chain_y) / $dbu}]]
+        if {$distance > $::tap_reach} continue
         set cost [expr {($wanted - $arrival) / 0.05 + $distance / 50.0}]
         if {$cost < $best_cost} {
             set best_cost $cost

@@ -9,6 +9,7 @@
 # the original gate.
 
 set macro_advance 0.5
+source [file join [file dirname [info script]] clock_distance.tcl]
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
@@ -86,14 +87,21 @@ foreach inst [$block getInsts] {
 # the target, near the target and near the pins: 50 um of wire count as
 # much as 50 ps, since a long wire also costs slew. Buffers between the tap
 # and the gate copy make up the rest.
-proc choose_tap {target pin_x pin_y} {
+# A tap farther than the reach is taken only where no other serves: the
+# chain's first buffer drives that wire alone, and a 2,400 um route to an
+# error bank gave 1.43 ns of slew and 0.4 ns of delay that the estimate did
+# not see (layout L17).
+set tap_reach 800.0
+
+proc choose_tap {target pin_x pin_y {reach 1e9}} {
     set best NULL
     set best_cost 1e9
     foreach tap $::taps {
         lassign $tap net_name arrival x y
         set net [[ord::get_db_block] findNet $net_name]
         if {$net eq "NULL" || [llength [$net getITerms]] > 8 || $arrival > $target - 0.05} continue
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        set distance [clock_distance $x $y $pin_x $pin_y]
+        if {$distance > $reach} continue
         set cost [expr {($target - $arrival) / 0.05 + $distance / 50.0}]
         if {$cost < $best_cost} {
             set best_cost $cost
@@ -157,7 +165,7 @@ proc earlier_tap {macro_name missing} {
     set wanted [expr {[get_property [pin_of $first] arrival_max_rise] - $missing}]
     lassign [[$first getInst] getLocation] x y
     set dbu [$block getDefUnits]
-    set best [choose_tap $wanted [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set best [choose_tap $wanted [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $::tap_reach]
     if {$best eq "NULL" || $best eq [$first getNet]} { return 0 }
     $first disconnect
     $first connect $best
@@ -189,7 +197,8 @@ dict for {macro_name iterms} $macro_pins {
     set pin_x [expr {$sum_x / [llength $iterms] / $dbu}]
     set pin_y [expr {$sum_y / [llength $iterms] / $dbu}]
 
-    set best [choose_tap [expr {$target - 0.25}] $pin_x $pin_y]
+    set best [choose_tap [expr {$target - 0.25}] $pin_x $pin_y $tap_reach]
+    if {$best eq "NULL"} { set best [choose_tap [expr {$target - 0.25}] $pin_x $pin_y] }
     if {$best eq "NULL"} { error "no tap for $macro_name" }
 
     set copy [odb::dbInst_create $block $gate_master ${macro_name}_clock_gate]
@@ -233,6 +242,10 @@ dict for {macro_name iterms} $macro_pins {
     dict set chains $macro_name {}
     lengthen_chain $macro_name
     lengthen_chain $macro_name
+
+    # The buffer at the tap drives the wire to the SRAM. As sg13g2_buf_2 it
+    # gave 0.84 ns of slew over 640 um to error bank 0 (layout L18).
+    [lindex [dict get $chains $macro_name] 0] swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
     puts [format "macro tap: %s from %s, target arrival %.3f ns" $macro_name [$best getName] $target]
 }
 
