@@ -100,7 +100,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # ----------------------------------------------------------------------------
 # From north to south: R0, C0, R1 and R2 back to back, C1, R3 and R4 back to
 # back, C2. The channels share what the macros, their pin halos and the two
-# back gaps leave, in the proportions of their logic.
+# back gaps leave, in the proportions of the nets that cross the spine's edge
+# in each (666, 685 and 444 at the busiest edge, by scripts/crossing_buses.py
+# on layout L14 with the quarter halves as placed below).
 set core_box [$block getCoreArea]
 set left   [expr {double([$core_box xMin]) / $dbu}]
 set right  [expr {double([$core_box xMax]) / $dbu}]
@@ -111,7 +113,7 @@ if {abs($right - $left - $core_width) > 0.001 || abs($top - $bottom - $core_heig
 }
 
 set channels [expr {$core_height - $hist_height - 4 * $record_height - 2 * $back_gap}]
-set channel_share {C0 0.32 C1 0.39 C2 0.29}
+set channel_share {C0 0.37 C1 0.38 C2 0.25}
 proc snap_row {y} { expr {floor(($y - $::bottom) / $::row_height) * $::row_height + $::bottom} }
 
 set r0_bottom [snap_row [expr {$top - $hist_height}]]
@@ -155,13 +157,17 @@ place_at $error3 [expr {$right - $error_width}] $r0_bottom MY
 set gap_left  [expr {$left + 2 * ($error_width + $macro_spacing) + $hist_width}]
 set gap_right [expr {$right - 2 * ($error_width + $macro_spacing) - $hist_width}]
 
+# Every low half lies west and every high half east, so that each arm of a
+# channel takes one half of the record write data. With both halves of
+# quarter 1 west and of quarter 2 east, 128 write data bits crossed each
+# edge of C1 (layout L14).
 dict with records {}
 set east_x [expr {$right - $record_width}]
 place_at $q0_lo $left    $r1_bottom MX
 place_at $q0_hi $east_x  $r1_bottom R180
 place_at $q1_lo $left    $r2_bottom R0
-place_at $q2_lo $east_x  $r2_bottom MY
-place_at $q1_hi $left    $r3_bottom MX
+place_at $q1_hi $east_x  $r2_bottom MY
+place_at $q2_lo $left    $r3_bottom MX
 place_at $q2_hi $east_x  $r3_bottom R180
 place_at $q3_lo $left    $r4_bottom R0
 place_at $q3_hi $east_x  $r4_bottom MY

@@ -29,13 +29,10 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 # ----------------------------------------------------------------------------
 # Metal5 straps
 # ----------------------------------------------------------------------------
-# The Metal5 straps run east-west over cells and macros alike. They form a
-# grid of their own because the rails cannot join a parallel layer, and each
-# lies centred on a rail of its own net so that the rails' via stacks to
-# TopMetal1 never cross a strap of the other net.
-define_pdn_grid -name straps
-add_pdn_stripe  -grid straps -layer Metal5 -width 2.0 -spacing 9.34 -pitch 30.24 -offset 7.56 -starts_with GROUND
-add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
+# Metal5 carries straps only over the macros. Straps over the cells took 18%
+# of the horizontal tracks where the nets cross the spine's edge, and the
+# rails reach TopMetal1 on their own stacks (0.13% of static drop with the
+# straps on layout L14).
 
 # ----------------------------------------------------------------------------
 # Macros
