@@ -26,7 +26,7 @@ export BUILD_DIR := $(BUILD)
 export NETLIST   := $(BUILD)/1_synth.v
 
 .PHONY: all synth floorplan global-place place cts route finish gds check-floorplan check-placed check-floorplan-fails density \
-        check-flow ci-flow ci equivalence equivalence-fails equivalence-routed equivalence-routed-fails signoff signoff-timing checks checks-fail early picture final-picture congestion-map \
+        check-flow ci-flow ci tree-report crossings equivalence equivalence-fails equivalence-routed equivalence-routed-fails signoff signoff-timing checks checks-fail early picture final-picture congestion-map \
         tool-versions clean FORCE
 .DELETE_ON_ERROR:
 
@@ -47,9 +47,9 @@ $(eval $(call stamp,synth,,$(FILE_LIST) $(RTL) tools/synth.tcl $(SDC)))
 $(eval $(call stamp,floorplan,$(BUILD)/1_synth.v,$(BUILD)/1_synth.v $(SETTINGS) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(SDC)))
 $(eval $(call stamp,global_place,$(BUILD)/2_floorplan.odb,$(BUILD)/2_floorplan.odb $(SETTINGS) flow/global_place.tcl flow/bank_crossings.tcl flow/scan_stitch.tcl $(SDC)))
 $(eval $(call stamp,place,$(BUILD)/3_1_global_place.odb,$(BUILD)/3_1_global_place.odb $(SETTINGS) flow/detail_place.tcl $(SDC)))
-$(eval $(call stamp,cts,$(BUILD)/3_place.odb,$(BUILD)/3_place.odb $(SETTINGS) flow/cts.tcl flow/macro_tap.tcl flow/hold_shift.tcl $(SDC)))
+$(eval $(call stamp,cts,$(BUILD)/3_place.odb,$(BUILD)/3_place.odb $(SETTINGS) flow/cts.tcl flow/macro_tap.tcl flow/clock_distance.tcl flow/hold_shift.tcl $(SDC)))
 $(eval $(call stamp,route,$(BUILD)/4_cts.odb,$(BUILD)/4_cts.odb $(SETTINGS) flow/route.tcl $(SDC)))
-$(eval $(call stamp,repair,$(BUILD)/5_route.odb,$(BUILD)/5_route.odb $(SETTINGS) flow/routed_repair.tcl flow/macro_retap.tcl tools/route_edits.tcl $(SDC)))
+$(eval $(call stamp,repair,$(BUILD)/5_route.odb,$(BUILD)/5_route.odb $(SETTINGS) flow/routed_repair.tcl flow/clock_balance.tcl flow/macro_retap.tcl flow/clock_distance.tcl tools/route_edits.tcl $(SDC)))
 $(eval $(call stamp,finish,$(BUILD)/5_2_repaired.odb,$(BUILD)/5_2_repaired.odb $(SETTINGS) flow/finish.tcl $(SDC)))
 $(eval $(call stamp,gds,$(BUILD)/6_final.def,$(BUILD)/6_final.def scripts/merge_gds.py))
 
@@ -182,12 +182,38 @@ early: $(BUILD)/3_place.odb
 # Both databases are built first: the A-stepping one and the B-stepping ECO
 # on it. Each is signed off on its own configuration and checked by the
 # project's scripts, and every step runs even after a failure.
+# The two sign-offs run side by side, each with its own folder and log.
 signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.png $(BUILD_ECO)/6_final.gds
 	status=0; \
-	signoff run signoff/$(DESIGN).toml --out build/signoff-A -j 4 || status=1; \
+	signoff run signoff/$(DESIGN).toml --out build/signoff-A -j 4 > build/signoff-A.log 2>&1 & first=$$!; \
+	signoff run signoff/$(DESIGN)_eco.toml --out build/signoff-B -j 4 > build/signoff-B.log 2>&1 & second=$$!; \
+	wait $$first || status=1; \
+	wait $$second || status=1; \
+	tail -n 4 build/signoff-A.log build/signoff-B.log; \
+	$(MAKE) worst-paths || status=1; \
 	$(MAKE) checks || status=1; \
-	$(MAKE) signoff-eco || status=1; \
+	STEPPING=B $(MAKE) checks BUILD=$(BUILD_ECO) -o $(BUILD_ECO)/6_final.gds || status=1; \
 	exit $$status
+
+# Setup at the slow corner in mode func and hold at the fast corner in both
+# modes, each database on the parasitics of its last sign-off. Nothing is
+# rebuilt first, so that the tables match the sign-off reports.
+.PHONY: worst-paths
+
+# $(1) stepping, $(2) database folder, $(3) sign-off folder
+define WORST_PATHS
+	@mkdir -p $(2)/logs
+	for run in setup:func:slow:slow_1p08V_125C hold:func:fast:fast_1p32V_m40C hold:shift:fast:fast_1p32V_m40C; do \
+	    IFS=: read check mode corner pvt <<< "$$run"; \
+	    STEPPING=$(1) BUILD_DIR=$(2) CHECK=$$check MODE=$$mode CORNER=$$corner SPEF=$(3)/parasitics/$$pvt.spef \
+	        REPORT=$(2)/worst_paths_$${check}_$${mode}_$${corner}.txt $(LAYOUT_RUN) scripts/worst_paths.tcl \
+	        2>&1 | tee $(2)/logs/worst_paths_$${check}_$${mode}_$${corner}.log || exit 1; \
+	done
+endef
+
+worst-paths:
+	$(call WORST_PATHS,A,$(BUILD),build/signoff-A)
+	$(call WORST_PATHS,B,$(BUILD_ECO),build/signoff-B)
 
 signoff-timing: $(BUILD)/6_final.def
 	signoff run signoff/$(DESIGN).toml --only slack,electrical,clocks --out build/signoff-timing
@@ -226,6 +252,18 @@ picture: $(BUILD)/3_place.odb
 final-picture: $(BUILD)/6_final.png
 $(BUILD)/6_final.png: $(BUILD)/6_final.def scripts/picture.tcl
 	DEF=$(BUILD)/6_final.def PNG=$@ RESOLUTION=3 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl
+
+# The core clock tree by level, gate and region: at the clock stage on
+# estimates and on global routes, and on the final extracted wires.
+tree-report: $(BUILD)/6_final.def
+	DB=$(BUILD)/4_cts.odb $(LAYOUT_RUN) scripts/tree_levels.tcl > $(BUILD)/tree_levels_cts.txt
+	DB=$(BUILD)/4_cts.odb GLOBAL_ROUTE=1 $(LAYOUT_RUN) scripts/tree_levels.tcl > $(BUILD)/tree_levels_grt.txt
+	DB=$(BUILD)/6_final.odb $(LAYOUT_RUN) scripts/tree_levels.tcl > $(BUILD)/tree_levels_final.txt
+	CORNER=fast DB=$(BUILD)/6_final.odb $(LAYOUT_RUN) scripts/tree_levels.tcl > $(BUILD)/tree_levels_final_fast.txt
+
+# Nets across the spine's edges by channel arm and bus
+crossings: $(BUILD)/4_cts.odb
+	$(PYTHON) scripts/crossing_buses.py $(BUILD)/4_cts.def $(BUILD)/2_floorplan_regions.tcl > $(BUILD)/crossing_buses.txt
 
 congestion-map: $(BUILD)/5_route.odb
 	$(PYTHON) scripts/congestion_map.py $(BUILD)/5_1_congestion.rpt $(BUILD)/5_1_congestion.png --regions $(BUILD)/2_floorplan_regions.tcl
