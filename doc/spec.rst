@@ -409,9 +409,11 @@ Starting utilization        56.01%                  at least 56.0%
 
 Macros are placed in R0, MX, MY or R180, never turned, so that their vertical
 Metal4 supply pins cross the horizontal Metal5 straps. Each macro faces its pin
-edge to a logic channel. The bands, from north to south, are given in the
-following table. Their heights are computed in the floorplan script from the
-macro sizes, the halos and the outline.
+edge to a logic channel. Every low half of a record lies west and every high
+half east, so that each arm of a channel takes one half of the record write
+data. The bands, from north to south, are given in the following table. The
+channels share what the macro rows leave in the proportions 0.37, 0.38 and
+0.25, which follow the nets that cross the spine's edge in each channel.
 
 =====  ===========  ===================================================================
 Band   Height (um)  Contents
@@ -420,9 +422,9 @@ R0     219.77       error banks 0 and 1 and histogram 0 west, histogram 1 and er
                     2 and 3 east, pins south, a gap at the centre for the AHB pins
 C0     rest         ``err_hist``, ``median_scale``, ``ahb_regs``, error and histogram reads
 R1     191.34       pixel records of quarter 0, pins north
-R2     191.34       quarters 1 and 2, west and east, pins south
+R2     191.34       quarter 1, low half west and high half east, pins south
 C1     rest         read registers of quarters 1 and 2, MAC cells
-R3     191.34       quarters 1 and 2, pins north
+R3     191.34       quarter 2, low half west and high half east, pins north
 R4     191.34       quarter 3, pins south
 C2     rest         quarter 3 read registers, template load entry, weight table
 =====  ===========  ===================================================================
@@ -438,8 +440,8 @@ Each region (spine, each channel and the R0 gap) is budgeted at no more than
 The warper ports and ``core_clk`` are on the west edge, the template load on
 the south edge, the AHB-Lite slave on the north edge and the test ports on the
 east edge. Signals use Metal1 to Metal5. The block grid uses Metal1 followpins,
-horizontal Metal5 straps over cells and macros and vertical TopMetal1 straps,
-which are the block's supply pins. TopMetal2 is left to the chip. Static IR
+horizontal Metal5 straps over the macros and vertical TopMetal1 straps,
+which are the block's supply pins. Metal5 over the cells is left to signals. TopMetal2 is left to the chip. Static IR
 drop is at most 3% on each rail.
 
 8 Timing structure
