@@ -26,7 +26,7 @@ export BUILD_DIR := $(BUILD)
 export NETLIST   := $(BUILD)/1_synth.v
 
 .PHONY: all synth floorplan global-place place cts route finish gds check-floorplan check-placed check-floorplan-fails density \
-        check-flow ci-flow ci tree-report crossings equivalence equivalence-fails equivalence-routed equivalence-routed-fails signoff signoff-timing checks checks-fail early picture final-picture congestion-map \
+        check-flow ci-flow ci bench-gating bench-gating-fails tree-report crossings equivalence equivalence-fails equivalence-routed equivalence-routed-fails signoff signoff-timing checks checks-fail early picture final-picture congestion-map \
         tool-versions clean FORCE
 .DELETE_ON_ERROR:
 
@@ -137,10 +137,31 @@ ci:
 	    model="$(PYTHON) -m pytest -q model && $(PYTHON) -m model.gen_vectors --check" \
 	    signoff-function="signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci" \
 	    xcheck="$(XCHECK_RUN)" \
+	    gating="$(MAKE) bench-gating bench-gating-fails" \
 	    flow="$(MAKE) ci-flow" \
 	    floorplan-check-fails="$(MAKE) check-floorplan-fails" \
 	    equivalence-fails="$(MAKE) equivalence-fails" \
 	    early="signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_1_global_place.def --out $(BUILD)/signoff-early"
+
+# ----------------------------------------------------------------------------
+# Clock gate check
+# ----------------------------------------------------------------------------
+# Every bench run with a probe on each clock gate cell, which sign-off's own
+# bench may not carry. A run that sees no gated edge fails.
+bench-gating:
+	@mkdir -p $(BUILD)/bench
+	while read -r args; do \
+	    name=$$(echo $$args | tr -d '+' | tr ' =' '_-'); \
+	    $(BENCH_RUN) $$args +gate_check > $(BUILD)/bench/gating_$$name.log 2>&1 || { tail -n 5 $(BUILD)/bench/gating_$$name.log; exit 1; }; \
+	    grep -h "gate check:" $(BUILD)/bench/gating_$$name.log | sed "s/^/$$name: /"; \
+	done < tb/runs.txt
+
+# With one record quarter's gate held open, as by mutant 7 of sign-off's
+# mutant run, the bench must fail at the gate check.
+bench-gating-fails:
+	@mkdir -p $(BUILD)/bench
+	! $(BENCH_RUN) +test=workload +gate_check +open_record_gate=2 > $(BUILD)/bench/gating_fails.log 2>&1
+	grep -m 3 "ERROR clock gate g_record\[2\]" $(BUILD)/bench/gating_fails.log
 
 # ----------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL

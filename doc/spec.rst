@@ -343,6 +343,40 @@ Clock gates use the kit's ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper,
 with ``scan_en`` on the test enable. There is one gate for each pixel-record
 quarter, each error bank, each histogram bank and each MAC cell.
 
+With ``scan_en`` high every gate passes every edge. With ``scan_en`` low a gate
+passes an edge only for work of its own unit, which is an access to its
+memory, the load of the memory's read register or an update of the MAC cell's
+accumulators, and it is closed in every other cycle. A read takes two edges,
+one at the macro and one at its read register. The operations in which each
+gate may pass edges are given in the following table. Quarter ``q`` holds the
+pixels with ``p[10:9] = q``, and iteration ``k`` builds its histogram in bank
+``k mod 2`` (section 3).
+
+==========================  ==================================================  ========================
+Gate                        Operations with edges                               Edges
+==========================  ==================================================  ========================
+Record quarter ``q``        template load, pass 1 and pass 2, pixels of ``q``   1 a write, 2 a read
+Error bank ``q``            pass 1 and pass 2, pixels of ``q``                  1 a write, 2 a read
+Histogram bank ``k mod 2``  pass 1 and the median scan                          3 a sample, 2 a bin pair
+Other histogram bank        pass 1, its clear from the first sample             1 a word, 512 in all
+Histogram bank 0            core reset and ``CLEAR``, its clear                 1 a cycle
+MAC cells                   pass 2, from the accumulator clear to the last sum  1 a cycle
+==========================  ==================================================  ========================
+
+Every gate is closed in ``IDLE``, ``SOLVE`` and ``UPDATE``, and all but
+histogram bank 0 are closed during a core reset and in ``CLEAR``. The clear
+of bank 0 starts with the core reset and stays at word 0 until the reset is
+released, so that gate also runs while ``core_rst_n`` is asserted.
+
+The edges of the accesses of a template beat or a sample come within eight
+cycles of its transfer, which is the drain of pass 1 in section 5.2. The
+clear of the other histogram bank takes the 512 cycles that follow the first
+sample. The median scan reads 512 bins at two a cycle, so the MAC cells stay
+closed for at least 256 cycles after the last sample. Pass 2 reads the pixels
+in ascending order, one every ``ceil(28/MAC_CELLS)`` cycles from the
+accumulator clear, and its last edge comes within the pass 2 budget of
+section 5.2 after that clear.
+
 6.3 Resets
 ----------
 

@@ -53,7 +53,10 @@ confirmed by simulation probes outside the repository.
 
 * 7, a record quarter's clock gate held open: the macro drives the same read
   data until its next read, so the extra edges reload unchanged values. It
-  costs power only.
+  costs power only. Run R17 later added a check of every clock gate,
+  against the gating rule of the Block Specification, section 6.2, which
+  catches it in the project's bench runs. Sign-off's bench may not carry
+  the check's probes, so its mutant run still lists the survivor.
 * 90, the solver's stall left out of its issue decode alone: the sequencer
   still waits, so the extra products rewrite the same factor slot, and the
   last, correct one lands last. The scale step never stalls, since it comes

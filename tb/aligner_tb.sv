@@ -211,6 +211,11 @@ module aligner_tb;
   int errors = 0;
 
   task automatic finish_bench();
+    $display("gate check: %0d gated clock edges", gate_edges);
+    if ($test$plusargs("gate_check") && gate_edges == 0) begin
+      errors++;
+      $display("ERROR gate check: no gated clock edge was seen, so the probes are not bound");
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -786,6 +791,227 @@ module aligner_tb;
         check_update();
         iteration_running = 1'b0;
         updates_taken++;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Clock gates
+  // ==========================================================================
+  // Every gate edge must belong to an access that the bench expects from its
+  // own view of the block. A beat, a sample or a pass 2 pixel grants its gates
+  // a number of edges to be spent within a window, and an edge without a
+  // grant fails.
+
+  // The cell count is the block's default, since a netlist under test takes
+  // no parameter from the bench.
+  localparam int MAC_CELLS     = 5;
+  localparam int PIXEL_CYCLES  = (28 + MAC_CELLS - 1) / MAC_CELLS;
+
+  // Gate numbers
+  localparam int GATE_RECORD   = 0;
+  localparam int GATE_ERROR    = 4;
+  localparam int GATE_HIST     = 8;
+  localparam int GATE_MAC      = 10;
+  localparam int GATES         = GATE_MAC + MAC_CELLS;
+
+  // Access window and phase lengths in cycles
+  localparam int ACCESS_WINDOW = 8;
+  localparam int MEDIAN_LEAST  = 256;
+  localparam int MEDIAN_BUDGET = 264;
+  localparam int PASS2_BUDGET  = PIXELS * PIXEL_CYCLES + 21;
+
+  // tb/gate_bind.sv puts a probe on every gate cell, which marks its rising
+  // edges in the RTL and in a netlist alike. Sign-off builds the bench
+  // without it, because its bench may not reach inside the design, and the
+  // check then sees no edge. +gate_check makes a run without edges fail.
+  bit     gate_rose [GATES];
+  longint gate_edges = 0;
+
+  // Gate number from the generate block in the probe's path, which names
+  // the gate in the RTL and in a netlist
+  function automatic int gate_index(string path);
+    string blocks [4] = '{"g_record[", "g_error[", "g_hist[", "g_cell["};
+    int    firsts [4] = '{GATE_RECORD, GATE_ERROR, GATE_HIST, GATE_MAC};
+    int    counts [4] = '{4, 4, 2, MAC_CELLS};
+    int    width;
+    int    number;
+    foreach (blocks[k]) begin
+      width = blocks[k].len();
+      for (int i = 0; i + width < path.len(); i++) begin
+        if (path.substr(i, i + width - 1) != blocks[k])
+          continue;
+        number = path.getc(i + width) - "0";
+        if (number >= 0 && number < counts[k])
+          return firsts[k] + number;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Gate held open for the failing run of the check
+  function automatic bit gate_held_open(int gate);
+    int quarter;
+    return $value$plusargs("open_record_gate=%d", quarter) && gate == GATE_RECORD + quarter;
+  endfunction
+
+  bit     gate_armed       = 1'b0;
+  bit     gate_clearing    = 1'b0;
+  string  gate_operation   = "power-up";
+  int     gate_beats       = 0;
+  int     gate_samples     = 0;
+  int     gate_iteration   = 0;
+  longint gate_pass1_end   = -1;
+  longint gate_pass2_start = -1;
+  int     gate_credit      [GATES];
+  longint gate_open_until  [GATES];
+
+  function automatic string gate_name(int gate);
+    if (gate < GATE_ERROR)
+      return $sformatf("g_record[%0d].u_gate", gate - GATE_RECORD);
+    if (gate < GATE_HIST)
+      return $sformatf("g_error[%0d].u_gate", gate - GATE_ERROR);
+    if (gate < GATE_MAC)
+      return $sformatf("g_hist[%0d].u_gate", gate - GATE_HIST);
+    return $sformatf("u_mac_array.g_cell[%0d].u_gate", gate - GATE_MAC);
+  endfunction
+
+  function automatic void gate_grant(int gate, int edges, int window);
+    if (cycle > gate_open_until[gate])
+      gate_credit[gate] = 0;
+    gate_credit[gate] += edges;
+    if (cycle + window > gate_open_until[gate])
+      gate_open_until[gate] = cycle + window;
+  endfunction
+
+  function automatic void gate_restart();
+    gate_clearing    = 1'b1;
+    gate_operation   = "core reset";
+    gate_beats       = 0;
+    gate_samples     = 0;
+    gate_iteration   = 0;
+    gate_pass1_end   = -1;
+    gate_pass2_start = -1;
+    foreach (gate_credit[g]) begin
+      gate_credit[g]     = 0;
+      gate_open_until[g] = -1;
+    end
+  endfunction
+
+  // The probes are read a quarter period after each edge, when every gated
+  // edge of the cycle has been marked.
+  always @(posedge core_clk) begin : gate_check
+    bit     in_reset;
+    bit     beat_fire;
+    bit     sample_fire;
+    bit     update_fire;
+    bit     ready_seen;
+    bit     permitted;
+    bit     rose [GATES];
+    int     quarter;
+    int     pixel;
+    longint offset;
+
+    in_reset    = !core_rst_n;
+    beat_fire   = tpl_valid && tpl_ready && core_rst_n;
+    sample_fire = smp_valid && smp_ready && core_rst_n;
+    update_fire = upd_valid && upd_ready && core_rst_n;
+    ready_seen  = tpl_ready;
+    #(core_period / 4.0);
+    rose      = gate_rose;
+    gate_rose = '{default: 1'b0};
+    foreach (rose[g])
+      gate_edges += rose[g];
+
+    if (in_reset) begin
+      gate_armed = 1'b1;
+      gate_restart();
+    end
+
+    // Edges of this cycle
+    if (gate_armed && !scan_en) begin
+      for (int g = 0; g < GATES; g++) begin
+        if (!rose[g])
+          continue;
+        if (cycle > gate_open_until[g])
+          gate_credit[g] = 0;
+
+        // Pass 2 start at the accumulator clear
+        if (g >= GATE_MAC && gate_pass1_end >= 0 && gate_pass2_start < 0) begin
+          if (cycle - gate_pass1_end < MEDIAN_LEAST) begin
+            fail($sformatf("clock gate %s passed an edge %0d cycles after the last sample, in the median scan",
+                           gate_name(g), cycle - gate_pass1_end));
+            continue;
+          end
+          gate_pass2_start = cycle;
+          gate_operation   = "pass 2";
+          for (int other = GATE_MAC; other < GATES; other++)
+            gate_grant(other, PASS2_BUDGET, PASS2_BUDGET - 1);
+        end
+
+        permitted = g == GATE_HIST && gate_clearing;
+        if (!permitted && gate_credit[g] > 0) begin
+          gate_credit[g]--;
+          permitted = 1'b1;
+        end
+        if (!permitted)
+          fail($sformatf("clock gate %s passed an edge in %s with no access of its own",
+                         gate_name(g), gate_operation));
+      end
+    end
+
+    if (!in_reset) begin
+      if (gate_clearing)
+        gate_operation = ready_seen ? "idle" : "clear";
+      if (ready_seen)
+        gate_clearing = 1'b0;
+
+      // Template beats, one write each
+      if (beat_fire) begin
+        gate_operation = "template load";
+        gate_grant(GATE_RECORD + gate_beats / 512, 1, ACCESS_WINDOW);
+        gate_beats = (gate_beats + 1) % PIXELS;
+        if (gate_beats == 0)
+          gate_operation = "idle";
+      end
+
+      // Samples, each a template read, an error write and a count update
+      if (sample_fire && gate_samples < PIXELS) begin
+        quarter = gate_samples / 512;
+        if (gate_samples == 0) begin
+          gate_operation = "pass 1";
+          gate_grant(GATE_HIST + (1 - gate_iteration % 2), 512, 512 + ACCESS_WINDOW);
+        end
+        gate_grant(GATE_RECORD + quarter, 2, ACCESS_WINDOW);
+        gate_grant(GATE_ERROR + quarter, 1, ACCESS_WINDOW);
+        gate_grant(GATE_HIST + gate_iteration % 2, 3, ACCESS_WINDOW);
+        gate_samples++;
+        if (gate_samples == PIXELS) begin
+          gate_pass1_end = cycle;
+          gate_operation = "median scan";
+          gate_grant(GATE_HIST + gate_iteration % 2, 512, ACCESS_WINDOW + MEDIAN_BUDGET);
+        end
+      end
+
+      // Pass 2 pixels in ascending order
+      if (gate_pass2_start >= 0) begin
+        offset = cycle - gate_pass2_start;
+        if (offset % PIXEL_CYCLES == 0 && offset / PIXEL_CYCLES < PIXELS) begin
+          pixel = int'(offset / PIXEL_CYCLES);
+          gate_grant(GATE_RECORD + pixel / 512, 2, ACCESS_WINDOW);
+          gate_grant(GATE_ERROR + pixel / 512, 2, ACCESS_WINDOW);
+        end
+        if (offset == PASS2_BUDGET)
+          gate_operation = "solve";
+      end
+
+      // Update and next histogram bank
+      if (update_fire) begin
+        gate_iteration++;
+        gate_samples     = 0;
+        gate_pass1_end   = -1;
+        gate_pass2_start = -1;
+        gate_operation   = "idle";
       end
     end
   end
