@@ -26,6 +26,8 @@ R13    routed L11, whole sign-off    a950d85   0.543     0         0.088      5,
 R14    routed L14, whole sign-off    baecf40   0.941     0         0.076      4,716     0      998,337
 R15    B ECO on L14, whole sign-off  7ff8dbf   0.944     0         0.084      n/a       0      1,000,584
 R16    release bars, A and B         3a808e8   0.941     0         0.076      n/a       0      998,337
+R17    clock gating check, mutants   4d0c38a   n/a       n/a       n/a        n/a       n/a    n/a
+R18    clock tree, crossings L15-19  14d63f4   n/a       n/a       n/a        2,253     n/a    n/a
 =====  ============================  ========  ========  ========  =========  ========  =====  ==========
 
 Runs are numbered R01 upwards and layouts L1 upwards, so that a run names
