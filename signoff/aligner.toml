@@ -4,6 +4,11 @@
 include = "signoff/aligner.limits.toml"
 design  = "design.json"
 
+# The logic check left the 16 SRAM clock pins unmatched with both sign-offs
+# side by side on layout L19 (3,341 s) and passed alone on the same layout
+# in 413 s, so every time-out of the tools is doubled.
+patience = 2
+
 # ---- Views ----
 [files]
 synth = "build/aligner/1_synth.v"

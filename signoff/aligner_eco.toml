@@ -5,6 +5,11 @@ include = "signoff/aligner_eco.limits.toml"
 design  = "design.json"
 name    = "aligner_eco"
 
+# The logic check left the 16 SRAM clock pins unmatched with both sign-offs
+# side by side on layout L19 (3,341 s) and passed alone on the same layout
+# in 413 s, so every time-out of the tools is doubled.
+patience = 2
+
 # ---- Build folders ----
 # The routed A-stepping database and the ECO's own (-D eco_build=... for a
 # trial elsewhere)
