@@ -415,13 +415,14 @@ views-check: views $(VIEWS)/check/wrapper.v
 	    timing_fast="$(call port_timing,fast)"
 
 # An abstract with a TopMetal2 obstruction, one with a west pin on a
-# vertical layer, and the fast model against the slow layout must fail.
+# vertical layer (whichever horizontal layer it had), and the fast model against the slow layout must fail.
 views-check-fails: views $(VIEWS)/check/wrapper.v
 	@mkdir -p $(VIEWS)/check/bad
 	sed '/^  OBS/a\    LAYER TopMetal2 ;\n     RECT  100 100 400 300 ;' $(VIEWS)/aligner.lef > $(VIEWS)/check/bad/top_metal2.lef
 	! VIEW_LEF=$(VIEWS)/check/bad/top_metal2.lef $(LAYOUT_RUN) scripts/views_check_lef.tcl > $(VIEWS)/check/bad/top_metal2.log 2>&1
 	grep "^FAIL obstruction on TopMetal2" $(VIEWS)/check/bad/top_metal2.log
-	sed '/^  PIN smp_data\[0\]/,/^  END smp_data\[0\]/ s/LAYER Metal3 ;$$/LAYER Metal2 ;/' $(VIEWS)/aligner.lef > $(VIEWS)/check/bad/pin_layer.lef
+	sed '/^  PIN smp_data\[0\]/,/^  END smp_data\[0\]/ s/^\( *\)LAYER Metal[35] ;$$/\1LAYER Metal2 ;/' $(VIEWS)/aligner.lef > $(VIEWS)/check/bad/pin_layer.lef
+	! cmp -s $(VIEWS)/aligner.lef $(VIEWS)/check/bad/pin_layer.lef
 	! VIEW_LEF=$(VIEWS)/check/bad/pin_layer.lef $(LAYOUT_RUN) scripts/views_check_lef.tcl > $(VIEWS)/check/bad/pin_layer.log 2>&1
 	grep "^FAIL pin smp_data\[0\] on Metal2" $(VIEWS)/check/bad/pin_layer.log
 	CORNER=slow SIDE=block $(LAYOUT_RUN) scripts/views_port_timing.tcl > $(VIEWS)/check/bad/corner_block.log 2>&1
