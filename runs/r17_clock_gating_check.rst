@@ -83,8 +83,8 @@ of 20, as in R03)::
     PASS  mutants      2 of 2 items passed
         note: survivor 7 (all): rtl/clock_gate.sv:11: u_mac_array.g_cell[0].u_gate.test_enable stuck at 1 at pin SCE of g_record[2].u_gate.u_cell
         note: survivor 91 (control): rtl/weight.sv:234: u_weight.pixel_valid is never reset
- In the project's runs ``+gate_check``
-makes a run that sees no gated edge fail. ``make bench-gating`` runs the
+
+In the project's runs ``+gate_check`` makes a run that sees no gated edge fail. ``make bench-gating`` runs the
 twelve tests of ``tb/runs.txt`` that way, and each saw between 155,710 and
 865,329 gated edges. The item stays open in ``signoff/pending`` with a reason
 that names the sign-off rule.

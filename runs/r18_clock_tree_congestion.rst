@@ -142,16 +142,16 @@ The following table gives the layouts. Skew, insertion and advance are read
 on extracted wires by the clock check at the slow corner, overflow after the
 tree on global routes.
 
-======  ===========================================  ========  ==========  ========  ===========
-Layout  Change                                       Overflow  Skew (ns)   Mean ns   Advance ns
-======  ===========================================  ========  ==========  ========  ===========
-L14     release 1.0                                  4,716     0.239       2.622     0.413-0.557
-L15     leaf slew 0.15 ns, evening on routed wires   5,247     0.153       2.506     0.453-0.575
-L16     L15 with the halves, shares and straps       2,216     0.150       2.215     0.088 (1)
-L17     L16, taps judged by the route round the rows 1,971     0.151       2.149     0.148 (1)
-L18     L17, taps within 800 um                      2,810     0.149       2.138     0.306 (1)
-L19     L18, a ``sg13g2_buf_8`` at each chain's tap  2,253     0.153       2.137     0.451-0.578
-======  ===========================================  ========  ==========  ========  ===========
+======  ===========================================  ========  =========  =======  ===========
+Layout  Change                                       Overflow  Skew (ns)  Mean ns  Advance ns
+======  ===========================================  ========  =========  =======  ===========
+L14     release 1.0                                  4,716     0.239      2.622    0.413-0.557
+L15     leaf slew 0.15 ns, evening on routed wires   5,247     0.153      2.506    0.453-0.575
+L16     L15 with the halves, shares and straps       2,216     0.150      2.215    0.088 (1)
+L17     L16, taps judged by their route round rows   1,971     0.151      2.149    0.148 (1)
+L18     L17, taps within 800 um                      2,810     0.149      2.138    0.306 (1)
+L19     L18, a ``sg13g2_buf_8`` at each chain's tap  2,253     0.153      2.137    0.451-0.578
+======  ===========================================  ========  =========  =======  ===========
 
 (1) Error bank 0 only. Its SRAM sits in the north-west corner, which the
 shorter tree of L16 reaches late, so its delay chain took the first net of
