@@ -34,11 +34,11 @@ DR-5   high      A registered ready delivers each update twice; registered   Han
 DR-6   medium    The sizing rule could pick 3, 4 or 8 cells, which miss      ``MAC_CELLS`` is chosen from 5, 6 and 7 only.                run R01 (first synthesis),
                  the throughput or add cells for nothing.                                                                                 ``FIGURE iteration_cycles`` of ``test=workload``
 DR-7   high      The spine and C1 held nearly all the logic at about 85%     65% budget per region, solver reads in place, units moved    region density of each placement,
-                 starting density.                                           to C0 and C2.                                                runs R02, R04 and R14
+                 starting density.                                           to C0 and C2.                                                runs R02, R04 and R19
 DR-8   medium    The band table left no room for halos or smaller macros.    Band heights and spine width computed from the LEF sizes,    floorplan check in CI
                                                                              the halos and the outline.
 DR-9   low       Macro input hold was understated (1.38 ns address, 1.22     Figures corrected; one or two delay cells expected on each   hold slack and hold-buffer area after the
-                 ns data at the slow corner).                                macro input.                                                 tree and the route, runs R05, R06, R14, R15
+                 ns data at the slow corner).                                macro input.                                                 tree and the route, runs R05, R06, R19, R20
 DR-10  low       A read that meets a write to its own bin on the two-port    Forwarding of the two preceding writes; such a read is       every bench run, with the histogram macro's
                  histogram returns undefined data.                           never used.                                                  model returning random data on a collision
 =====  ========  ==========================================================  ===========================================================  ==============================================

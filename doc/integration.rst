@@ -57,22 +57,22 @@ routing layers of that edge's direction. The pins are given in the following
 table. The span is the stretch of the edge that the floorplan opens to each
 group, measured from the origin. The split between the two layers of an edge
 is left to pin placement, and the figures are those of the routed A database
-(layout L11).
+(layout L19).
 The abstract of the delivered database gives the exact shapes.
 
 =====  ============================================  ====  ==============  =========================
-Edge   Ports                                         Pins  Layers on L11   Span from the origin (um)
+Edge   Ports                                         Pins  Layers on L19   Span from the origin (um)
 =====  ============================================  ====  ==============  =========================
-west   ``core_rst_n``, ``smp_valid``,                  15  Metal3 12,      y 1,087.08 to 1,218.72
+west   ``core_rst_n``, ``smp_valid``,                  15  Metal3 12,      y 1,064.40 to 1,218.72
        ``smp_ready``, ``smp_data``                         Metal5 3
-west   ``core_clk``, ``upd_valid``, ``upd_ready``,    179  Metal3 123,     y 523.86 to 688.62
-       ``upd_param``, ``upd_scale``,                       Metal5 56
+west   ``core_clk``, ``upd_valid``, ``upd_ready``,    179  Metal3 113,     y 508.74 to 665.94
+       ``upd_param``, ``upd_scale``,                       Metal5 66
        ``upd_residual``
 south  ``tpl_valid``, ``tpl_ready``, ``tpl_data``     130  Metal2 64,      x 794.56 to 1,377.92
                                                            Metal4 66
-north  ``ahb_clk``, ``ahb_rst_n`` and the AHB-Lite     96  Metal2 63,      x 896.89 to 1,275.59
-       slave ports                                         Metal4 33
-east   ``test_mode``, ``scan_en``, ``scan_in``,        18  Metal3 14,      y 523.86 to 688.62
+north  ``ahb_clk``, ``ahb_rst_n`` and the AHB-Lite     96  Metal2 56,      x 896.89 to 1,275.59
+       slave ports                                         Metal4 40
+east   ``test_mode``, ``scan_en``, ``scan_in``,        18  Metal3 14,      y 508.74 to 665.94
        ``scan_out``                                        Metal5 4
 =====  ============================================  ====  ==============  =========================
 
@@ -103,8 +103,8 @@ Net      Straps  Layer      Width  Centre of first strap   Pitch
 ``VDD``  35      TopMetal1  4 um   x = 55.44 um            60.48 um
 =======  ======  =========  =====  ======================  =========
 
-Inside the block the straps feed horizontal Metal5 straps over cells and
-macros, the Metal1 rails and the vertical Metal4 supply pins of the SRAMs. The
+Inside the block the straps feed horizontal Metal5 straps over the macros,
+the Metal1 rails and the vertical Metal4 supply pins of the SRAMs. The
 SRAM array supply ``VDDARRAY!`` is tied to ``VDD`` inside the block, so the
 chip sees two supply nets.
 
@@ -133,9 +133,9 @@ and the chip's grid must keep the drop from the pads to those straps within
 the rest of the 3%.
 
 The block was held to the full 3% in its own sign-off, with the workload's
-activity at the typical corner. Its drop in the final sign-off run is 0.131%
-on ``VDD`` and 0.122% on ``VSS`` at 57.1 mW (run R14), and 0.133% and 0.125%
-on the B database (run R15).
+activity at the typical corner. Its drop in the final sign-off run is 0.138%
+on ``VDD`` and 0.125% on ``VSS`` at 54.0 mW (run R19), and 0.137% and 0.125%
+on the B database (run R20).
 
 5 Clocks and resets
 ===================
@@ -166,18 +166,18 @@ of the block as a sink with that insertion delay, so that the warper's and the
 bus's registers are clocked together with the block's. The SRAMs are clocked
 about 0.5 ns ahead of the registers at the slow corner, and are not counted
 in these means. The mean arrivals are given in the
-following table. They are those of the routed A database (layout L11) as the
+following table. They are those of the routed A database (layout L19) as the
 view check of section 8 reads them, with no driving cell at the clock ports.
 
 =========  ============  ==================
 Corner     Clock         Mean arrival (ns)
 =========  ============  ==================
-slow       ``core_clk``  2.419
-slow       ``ahb_clk``   0.521
-typical    ``core_clk``  1.508
-typical    ``ahb_clk``   0.334
-fast       ``core_clk``  0.993
-fast       ``ahb_clk``   0.231
+slow       ``core_clk``  1.968
+slow       ``ahb_clk``   0.487
+typical    ``core_clk``  1.243
+typical    ``ahb_clk``   0.313
+fast       ``core_clk``  0.829
+fast       ``ahb_clk``   0.215
 =========  ============  ==================
 
 The ECO of the B-stepping keeps the clock tree, so the same figures apply to
@@ -336,8 +336,8 @@ records this.
 
 Each clock pin carries the range of its tree (``min_clock_tree_path`` and
 ``max_clock_tree_path``, section 5.2) and a least period, which the chip's
-timing checks against its clock. On layout L11 the least period of
-``core_clk`` is 8.154 ns at the slow corner. The model has no arcs for the exceptions
+timing checks against its clock. On layout L19 the least period of
+``core_clk`` is 7.697 ns at the slow corner. The model has no arcs for the exceptions
 between the two clocks, whose paths lie inside the block. ``core_rst_n`` keeps
 a setup arc to ``core_clk`` that counts the clock's latency. Inside the block
 the port is bounded without that latency (section 6), and sign-off checks it
@@ -399,22 +399,22 @@ slack of each port must agree within 20 ps. The clock ports are judged through
 the arcs of the other ports, and the setup of ``core_rst_n`` is left out for
 the reason given in section 8.3.
 
-The views of layout L11, the routed A database, passed both checks. The model results are given in the
+The views of layout L19, the routed A database, passed both checks. The model results are given in the
 following table, where a negative difference means that the model gives less
 slack than the block.
 
 =========  ======  ==========================  ==============================  ======
 Corner     Checks  Worst setup difference      Worst hold difference           Result
 =========  ======  ==========================  ==============================  ======
-slow       848     -5.3 ps (``smp_ready``)     -3.9 ps (``smp_ready``)         pass
-typical    848     -1.3 ps (``hrdata[23]``)    -2.5 ps (``upd_residual[2]``)   pass
-fast       848     -1.4 ps (``hsize[0]``)      -1.3 ps (``scan_out[6]``)       pass
+slow       848     -6.0 ps (``scan_out[6]``)   -4.0 ps (``scan_out[6]``)       pass
+typical    848     -2.7 ps (``haddr[6]``)      -3.0 ps (``scan_out[6]``)       pass
+fast       848     -2.5 ps (``haddr[6]``)      -1.9 ps (``scan_out[6]``)       pass
 =========  ======  ==========================  ==============================  ======
 
 ``make views-check-fails`` shows each check failing on a bad input. An
 abstract with a TopMetal2 obstruction and one with ``smp_data[0]`` moved to
 Metal2 each failed with the message of its fault, and the fast model timed
-against the slow layout failed on 846 of the 848 checks, by up to 3.36 ns.
+against the slow layout failed on 838 of the 848 checks, by up to 4.09 ns.
 
 8.7 Limits of the views
 -----------------------
@@ -423,7 +423,7 @@ The models cover the functional mode only. No scan shift model is written, so
 the chip's shift timing across the block's edge rests on the 2 ns budgets of
 the scan ports. The read-back compares each model with the layout tool's
 timing of the block, not with sign-off's. The figures of this section come
-from the views of layout L11, and the views of the B database are written and
+from the views of layout L19, and the views of the B database are written and
 checked by the same targets.
 
 9 A and B databases
