@@ -28,6 +28,9 @@ R15    B ECO on L14, whole sign-off  7ff8dbf   0.944     0         0.084      n/
 R16    release bars, A and B         3a808e8   0.941     0         0.076      n/a       0      998,337
 R17    clock gating check, mutants   4d0c38a   n/a       n/a       n/a        n/a       n/a    n/a
 R18    clock tree, crossings L15-19  14d63f4   n/a       n/a       n/a        2,253     n/a    n/a
+R19    routed L19, whole sign-off    14d63f4   0.998     0         0.113      2,253     0      1,002,210
+R20    B ECO on L19, whole sign-off  14d63f4   0.999     0         0.094      n/a       0      1,002,465
+R21    release bars, A and B, L19    a2566a9   0.998     0         0.113      n/a       0      1,002,210
 =====  ============================  ========  ========  ========  =========  ========  =====  ==========
 
 Runs are numbered R01 upwards and layouts L1 upwards, so that a run names
@@ -37,9 +40,11 @@ compare. R11's layout came from commit dda9cab with Metal5 closed over the
 record banks for the global router, which was never committed (see its
 record). Layouts L12 and L13 are described in the record of R14.
 
-DRC counts the kit deck's markers. R16's figures are those of the A
-database, and the B database's equal those of R15. The hold figures of R10
-and R15 are at the B-stepping's 60 ps of uncertainty, all others at 40 ps.
+DRC counts the kit deck's markers. R16's and R21's figures are those of the
+A database, and the B database's equal those of R15 and R20. The hold
+figures of R10, R15 and R20 are at the B-stepping's 60 ps of uncertainty,
+all others at 40 ps. R19 and R20 failed only the logic check, which passed
+alone on the same layout and in R21.
 R07's area is the cell
 area that the hold-buffer check read on layout L3, whose netlist L4 changes
 only by its slew repair. R01's slack is the synthesis estimate with ideal
