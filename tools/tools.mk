@@ -60,7 +60,7 @@ endef
 TOOL_VERSIONS  = gatesyn --version; laypnr --version; eqcheck --version; poppy --version
 
 # Self-checking bench with the clock gate probes bound
-BENCH_RUN      = poppy sim -f tb/sim.f --top aligner_tb --seed 1 --threads 2 --build-threads 2
+BENCH_RUN      = poppy sim -f tb/sim.f tb/gate_watch.sv tb/gate_bind.sv --top aligner_tb --seed 1 --threads 2 --build-threads 2
 
 # Four-state reset check of the control outputs
 XCHECK_RUN     = sh tools/run_xcheck.sh
