@@ -74,8 +74,10 @@ its design group with::
     FAIL  design       13 of 14 items passed, 2 s
         fail bench/inside: 1 places where the bench reaches inside the design: tb/aligner_tb.sv:818 bind sg13g2_slgcp_1
 
-The bind therefore stands in ``tb/gate_bind.sv``, which ``tb/sim.f`` lists
-for the project's runs and sign-off's bench list in ``design.json`` does not.
+The bind therefore stands in ``tb/gate_bind.sv``, which the project's bench
+runs add to ``tb/sim.f`` and sign-off's bench list in ``design.json`` leaves
+out. The four-state reset check, whose top is another bench, reads
+``tb/sim.f`` without the probes.
 Without the probes the check sees no edge and passes, so sign-off's mutant
 run on the committed bench lists survivors 7 and 91 again (29 of 30 and 17
 of 20, as in R03)::
