@@ -152,7 +152,7 @@ accepts writes only while ``CTRL.enable`` is clear and no iteration runs.
 =============  ================  ======  ===========  ===========================================================
 Offset         Name              Access  Reset        Description
 =============  ================  ======  ===========  ===========================================================
-0x000          ``ID``            RO      0x414C4701   block identifier, AHB domain
+0x000          ``ID``            RO      0x414C4702   block identifier, AHB domain, see section 3.4
 0x004          ``CTRL``          RW      0            bit 0 ``enable``, always writable
 0x008          ``STATUS``        RO/W1C  0            see section 3.3
 0x00C          ``SCALE_FLOOR``   RW      0x0008       bits 15:0, least scale in U13.3, configuration
@@ -184,10 +184,39 @@ Bit    Name                Meaning
 1      ``template_full``   a complete template is held
 2      ``loading``         a template load has started and not ended
 3      ``singular``        a solve ended at the pivot floor; sticky, write 1 to clear
+4      ``floor_hit``       a median scan's scale was raised by its floor; sticky, write 1
+                           to clear (revision 2)
 =====  ==================  ===============================================================
 
-A write to ``STATUS`` is always accepted. A ``singular`` event in the same
-core cycle as a write that clears it leaves the bit set.
+A write to ``STATUS`` is always accepted. An event in the same core cycle as a
+write that clears its bit leaves the bit set, for ``singular`` and
+``floor_hit`` alike. A core reset clears both.
+
+``floor_hit`` is set in the core cycle in which ``SCALE`` is written, when the
+raw scale ``S_raw`` of that scan is below ``max(SCALE_FLOOR, 1)`` (Block
+Specification, section 4.3). A raw scale equal to that value does not set it.
+Once set, the bit holds over later scans, whatever their scale, until a write
+with bit 4 set clears it. A write with bit 4 clear leaves it as it is. Software
+reads it to learn that the weights of an iteration no longer followed its
+residuals, because the scale was the floor and not the image's.
+
+3.4 Identifier and revisions
+----------------------------
+
+``ID`` holds the ASCII characters ``ALG`` in bits 31:8 (0x414C47) and the
+design revision in bits 7:0. Software reads the revision to learn which
+registers exist. The revisions are given in the following table.
+
+========  ==========  ==========================================================
+Revision  ``ID``      Change
+========  ==========  ==========================================================
+1         0x414C4701  first design (release 1.1)
+2         0x414C4702  ``STATUS.floor_hit`` added; every other register unchanged
+========  ==========  ==========================================================
+
+Revision 2 is made from the revision 1 layout by a change in the metal layers
+alone (Block Specification, section 10). Its behaviour differs from revision 1
+only in ``ID`` and in bit 4 of ``STATUS``, which reads 0 in revision 1.
 
 4 Clock-domain bridge
 =====================

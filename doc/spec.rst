@@ -162,6 +162,12 @@ The constant 6073 is ``round(1.4826 * 4096)``. At ``m = 511`` the raw scale is
 acts only when it is set above 47. A ``SCALE_FLOOR`` of 0 acts as 1, so the
 reciprocal never divides by zero.
 
+The floor has acted when ``S_raw < max(SCALE_FLOOR, 1)``, which is the case
+exactly when ``S`` differs from ``S_raw``. Revision 2 reports this in
+``STATUS.floor_hit`` (Interface Specification, section 3.3), set when ``SCALE``
+is written. It compares the scale with the raw scale at that cycle, since the
+product that gives ``S_raw`` is held from the scale step until the next scan.
+
 The reciprocal ``R = min(floor(2^24 / S), 2^24 - 1)`` is formed by restoring
 division in at most 40 cycles.
 
