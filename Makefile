@@ -45,7 +45,7 @@ endef
 
 $(eval $(call stamp,synth,,$(FILE_LIST) $(RTL) tools/synth.tcl $(SDC)))
 $(eval $(call stamp,floorplan,$(BUILD)/1_synth.v,$(BUILD)/1_synth.v $(SETTINGS) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(SDC)))
-$(eval $(call stamp,global_place,$(BUILD)/2_floorplan.odb,$(BUILD)/2_floorplan.odb $(SETTINGS) flow/global_place.tcl flow/bank_crossings.tcl flow/scan_stitch.tcl $(SDC)))
+$(eval $(call stamp,global_place,$(BUILD)/2_floorplan.odb,$(BUILD)/2_floorplan.odb $(SETTINGS) flow/global_place.tcl flow/bank_crossings.tcl flow/spare_cells.tcl flow/scan_stitch.tcl $(SDC)))
 $(eval $(call stamp,place,$(BUILD)/3_1_global_place.odb,$(BUILD)/3_1_global_place.odb $(SETTINGS) flow/detail_place.tcl $(SDC)))
 $(eval $(call stamp,cts,$(BUILD)/3_place.odb,$(BUILD)/3_place.odb $(SETTINGS) flow/cts.tcl flow/macro_tap.tcl flow/clock_distance.tcl flow/hold_shift.tcl $(SDC)))
 $(eval $(call stamp,route,$(BUILD)/4_cts.odb,$(BUILD)/4_cts.odb $(SETTINGS) flow/route.tcl $(SDC)))

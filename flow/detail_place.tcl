@@ -24,7 +24,10 @@ set port_buffers [get_cells -of_objects [get_pins -of_objects $port_nets] -filte
 remove_buffers $port_buffers
 buffer_ports
 estimate_parasitics -placement
-unset_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_tie*"] -filter "direction == output"]]
+# The spare clusters keep their own tie cells.
+set tie_cells [get_cells -filter "ref_name =~ sg13g2_tie*"]
+set tie_cells [lmap cell $tie_cells { expr {[string match spare_* [get_full_name $cell]] ? [continue] : $cell} }]
+unset_dont_touch [get_nets -of_objects [get_pins -of_objects $tie_cells -filter "direction == output"]]
 repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tielo/L_LO]
 repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tiehi/L_HI]
 repair_design

@@ -19,6 +19,11 @@ global_placement -density $place_density -timing_driven
 source [file join [file dirname [info script]] bank_crossings.tcl]
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] spare_cells.tcl]
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] scan_stitch.tcl]
