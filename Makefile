@@ -431,3 +431,57 @@ views-check-fails: views $(VIEWS)/check/wrapper.v
 	! $(PYTHON) scripts/views_compare.py $(VIEWS)/check/ports_block_slow.tsv \
 	    $(VIEWS)/check/bad/ports_model_fast_on_slow.tsv > $(VIEWS)/check/bad/corner.log
 	grep -m 3 "^FAIL .* difference" $(VIEWS)/check/bad/corner.log
+
+# ----------------------------------------------------------------------------
+# Revision 2
+# ----------------------------------------------------------------------------
+# build/rev2 is generated: a copy of rtl/, tb/, model/, tests/ and design.json
+# with the patches of eco/ applied in the order of REV2_PATCHES, and its lists
+# pointed at the copy. The frozen sources stay as they are, so that the
+# revision 1 stages above still rebuild their own database.
+REV2         ?= build/rev2
+REV2_PATCHES := eco/rtl_revision2.patch $(wildcard eco/bench_revision2.patch)
+REV2_SOURCES := $(shell find rtl tb model tests -type f ! -path '*/__pycache__/*' 2>/dev/null | LC_ALL=C sort) design.json
+REV2_INPUTS  := $(REV2_SOURCES) $(REV2_PATCHES) scripts/relocate_copy.py
+REV2_RTL      = $(shell sed -e 's/[\#/][\#/].*//' -e '/^\s*$$/d' $(REV2)/rtl/files.f 2>/dev/null)
+
+.PHONY: rev2 rev2-synth rev2-equivalence rev2-equivalence-fails
+
+rev2: $(REV2)/design.json
+
+# File names count as well as content, so that an added or removed file
+# redoes the copy.
+$(REV2)/stamps/copy.sha: FORCE
+	@mkdir -p $(@D)
+	@{ echo $(REV2_INPUTS); cat $(REV2_INPUTS); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+# A hunk that does not apply exactly, without fuzz, fails the copy.
+$(REV2)/design.json: $(REV2)/stamps/copy.sha
+	rm -rf $(addprefix $(REV2)/,rtl tb model tests design.json)
+	cp -r rtl tb model tests design.json $(REV2)/
+	find $(REV2) -name __pycache__ -prune -exec rm -rf {} +
+	for patch in $(REV2_PATCHES); do \
+	    echo "applying $$patch"; \
+	    patch -p1 -d $(REV2) --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	$(PYTHON) scripts/relocate_copy.py $(REV2)
+
+# Synthesis redoes only when the copy's RTL, the script or the SDC changes.
+$(REV2)/stamps/synth.sha: FORCE | $(REV2)/design.json
+	@cat $(REV2)/rtl/files.f $(REV2_RTL) tools/synth.tcl $(SDC) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+rev2-synth: $(REV2)/synth/1_synth.v
+$(REV2)/synth/1_synth.v: $(REV2)/stamps/synth.sha
+	@mkdir -p $(REV2)/synth/logs
+	$(call SYNTH_RUN,$(REV2)/synth/logs/1_synth) $(REV2)/rtl/files.f constraints/func.sdc $(REV2)/synth 2>&1 | tee $(REV2)/synth/logs/1_synth.log
+	$(PYTHON) scripts/cell_report.py $@ > $(REV2)/synth/1_synth_cells.txt
+
+rev2-equivalence: $(REV2)/synth/1_synth.v
+	$(call EQUIV_STEPS,$(realpath $(REV2))/equivalence,$(REV2)/synth/1_synth.v,$(REV2)/synth/stages,$(REV2_RTL))
+
+# The revision 1 netlist must be found unequal to the revision 2 RTL, since
+# its ID and STATUS differ.
+rev2-equivalence-fails: $(REV2)/design.json $(BUILD)/1_synth.v
+	$(call EQUIV_DIFFERS,$(realpath $(REV2))/equivalence_fails,$(BUILD)/1_synth.v,$(BUILD)/stages,$(REV2_RTL))
