@@ -17,6 +17,12 @@ set buffer_delay    0.15
 set block           [ord::get_db_block]
 source [file join [file dirname [info script]] .. tools route_edits.tcl]
 
+# A second pass may delay a branch behind a buffer of the first.
+set earlier_cells [get_cells -quiet clock_balance_*]
+if {[llength $earlier_cells]} {
+    unset_dont_touch $earlier_cells
+}
+
 proc balance_pin {iterm} {
     get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -139,6 +145,6 @@ for {set round 0} {$round < 6} {incr round} {
     puts "clock balance round $round: [edits_route $extract_args]"
 }
 edits_close
-if {[llength $balance_cells]} {
-    set_dont_touch [get_cells $balance_cells]
+if {[llength $balance_cells] || [llength $earlier_cells]} {
+    set_dont_touch [get_cells clock_balance_*]
 }

@@ -37,6 +37,11 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 # moved SRAM clock changes.
 source [file join [file dirname [info script]] macro_retap.tcl]
 
+# A retapped chain loads the tree net that it hangs on, which made the
+# gated branches of MAC cells 0 and 2 later by 0.08 ns on the base with
+# spare cells, so the registers are evened out once more.
+source [file join [file dirname [info script]] clock_balance.tcl]
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------

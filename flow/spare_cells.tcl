@@ -26,7 +26,7 @@ set spare_flops(standard)  {core_clk 2}
 set spare_diodes(standard) 4
 
 set spare_contents(status) {
-    sg13g2_inv_1 6  sg13g2_nand2_1 12  sg13g2_nor2_1 12  sg13g2_a21oi_1 4  sg13g2_o21ai_1 4
+    sg13g2_inv_1 8  sg13g2_nand2_1 16  sg13g2_nor2_1 12  sg13g2_a21oi_1 4  sg13g2_o21ai_1 4
     sg13g2_xor2_1 20  sg13g2_mux2_1 2  sg13g2_buf_2 2  sg13g2_buf_8 1
 }
 set spare_flops(status)  {core_clk 2}
