@@ -2,7 +2,7 @@
 # aligner_eco.toml : sign-off configuration of the B-stepping ECO database
 # ==============================================================================
 include = "signoff/aligner_eco.limits.toml"
-design  = "design.json"
+design  = "build/rev2/design.json"
 name    = "aligner_eco"
 
 # The logic check left the 16 SRAM clock pins unmatched with both sign-offs
@@ -11,17 +11,17 @@ name    = "aligner_eco"
 patience = 2
 
 # ---- Build folders ----
-# The routed A-stepping database and the ECO's own (-D eco_build=... for a
-# trial elsewhere)
+# The routed revision 2 A-stepping database and the ECO's own (-D
+# eco_build=... for a trial elsewhere)
 [vars]
-a_build   = "build/aligner"
+a_build   = "build/aligner_rev2"
 eco_build = "build/aligner_eco"
 
 # ---- Views ----
-# The RTL is unchanged, so the ECO netlist is compared with the A-stepping
+# The revision 2 RTL is unchanged, so the ECO netlist is compared with its
 # synthesis.
 [files]
-synth = "$a_build/1_synth.v"
+synth = "build/rev2/synth/1_synth.v"
 def   = "$eco_build/6_final.def"
 gds   = "$eco_build/6_final.gds"
 
