@@ -343,11 +343,15 @@ equivalence-eco: equivalence $(BUILD_ECO)/6_final.def
 # ----------------------------------------------------------------------------
 # Views of the routed block for chip integration. They are written from the
 # final database as it stands, so that a copy of it in its own folder serves
-# too, and the GDS view links to the final GDS.
+# too, and the GDS view links to the final GDS. The rules name no file that a
+# stage builds (the DEF is read but not listed), since in a folder that holds
+# only the final files make would otherwise try to rebuild the flow.
 VIEWS        := $(BUILD)/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+FUNC_MODELS  := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/aligner_$(corner).lib)
+SHIFT_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/aligner_shift_$(corner).lib)
 VIEW_FILES   := $(VIEWS)/aligner.gds $(VIEWS)/aligner.lef $(VIEWS)/aligner.v $(VIEWS)/aligner_power.v \
-                $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/aligner_$(corner).lib $(VIEWS)/aligner_$(corner).spef) \
+                $(FUNC_MODELS) $(SHIFT_MODELS) $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/aligner_$(corner).spef) \
                 $(VIEWS)/aligner_func.sdc $(VIEWS)/aligner_shift.sdc
 FINAL_DB     := $(BUILD)/6_final.odb
 
@@ -379,7 +383,7 @@ $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/aligner_$(corner).spef) &: $(FINAL_DB)
 	openroad -no_splash -no_init -threads $(THREADS) -exit flow/views_spef.tcl 2>&1 | tee $(BUILD)/logs/views_spef.log
 
 # The timing models are written from the block's SDC without its driving
-# cells.
+# cells, one mode and one corner a run.
 $(VIEWS)/sdc/aligner.sdc: $(SDC)
 	@mkdir -p $(@D)
 	grep -q '^\s*set_driving_cell\s' constraints/aligner.sdc
@@ -388,9 +392,13 @@ $(VIEWS)/sdc/aligner.sdc: $(SDC)
 	cp constraints/func.sdc constraints/shift.sdc $(@D)
 	mv $@.new $@
 
-$(VIEWS)/aligner_%.lib: $(VIEWS)/aligner_%.spef $(VIEWS)/sdc/aligner.sdc $(FINAL_DB) flow/views_timing.tcl $(SETUP)
+$(FUNC_MODELS): $(VIEWS)/aligner_%.lib: $(VIEWS)/aligner_%.spef $(VIEWS)/sdc/aligner.sdc $(FINAL_DB) flow/views_timing.tcl $(SETUP)
 	@mkdir -p $(BUILD)/logs
-	CORNER=$(firstword $(subst _, ,$*)) $(LAYOUT_RUN) flow/views_timing.tcl 2>&1 | tee $(BUILD)/logs/views_timing_$*.log
+	MODE=func CORNER=$(firstword $(subst _, ,$*)) $(LAYOUT_RUN) flow/views_timing.tcl 2>&1 | tee $(BUILD)/logs/views_timing_func_$*.log
+
+$(SHIFT_MODELS): $(VIEWS)/aligner_shift_%.lib: $(VIEWS)/aligner_%.spef $(VIEWS)/sdc/aligner.sdc $(FINAL_DB) flow/views_timing.tcl $(SETUP)
+	@mkdir -p $(BUILD)/logs
+	MODE=shift CORNER=$(firstword $(subst _, ,$*)) $(LAYOUT_RUN) flow/views_timing.tcl 2>&1 | tee $(BUILD)/logs/views_timing_shift_$*.log
 
 $(VIEWS)/aligner_func.sdc $(VIEWS)/aligner_shift.sdc: $(VIEWS)/aligner_%.sdc: constraints/%.sdc $(SDC) scripts/views_sdc.tcl
 	@mkdir -p $(@D)

@@ -1,12 +1,15 @@
 # ============================================================================
-# views_timing.tcl : Liberty timing model of one corner
+# views_timing.tcl : Liberty timing model of one mode and corner
 # ============================================================================
-# One corner a session (CORNER slow, typ or fast). With several corners
-# loaded, every model gets the slow corner's clock-to-output delays. The SDC
-# is the block's own without set_driving_cell, since the model would count
-# the input driving cell into every arc, the clock port's too.
+# One corner a session (CORNER slow, typ or fast, MODE func or shift). With
+# several corners loaded, every model gets the slow corner's clock-to-output
+# delays. The SDC is the block's own without set_driving_cell, since the
+# model would count the input driving cell into every arc, the clock port's
+# too.
 
 set view_corner $::env(CORNER)
+set view_mode   [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+if {$view_mode ni {func shift}} { error "MODE must be func or shift, not $view_mode" }
 set corner_views {
     slow {slow_1p08V_125C slow_1p08V_125C}
     typ  {typ_1p20V_25C   typ_1p20V_25C}
@@ -25,11 +28,14 @@ set view_sdc_dir $views_dir/sdc
 # ----------------------------------------------------------------------------
 read_db $build_dir/6_final.odb
 set ::clock_tree_built 1
-read_sdc $view_sdc_dir/func.sdc
+read_sdc $view_sdc_dir/$view_mode.sdc
 read_spef $views_dir/aligner_$pvt.spef
 
-set model $views_dir/aligner_$pvt.lib
-write_timing_model -corner $view_corner -library_name aligner_$pvt -cell_name aligner $model
+# The functional models keep their names of release 1.1, so only the shift
+# models name their mode.
+set model_name [expr {$view_mode eq "func" ? "aligner_$pvt" : "aligner_${view_mode}_$pvt"}]
+set model $views_dir/$model_name.lib
+write_timing_model -corner $view_corner -library_name $model_name -cell_name aligner $model
 
 # ----------------------------------------------------------------------------
 # Derates on the clock-to-output arcs
@@ -95,7 +101,7 @@ foreach line $lines {
     lappend out {*}$group
 }
 if {!$arcs} { error "no clock-to-output arc in $model" }
-set out [linsert $out 1 "/* Clock-to-output arcs scaled by the derates of the SDC, late $derate(late) and early $derate(early). */"]
+set out [linsert $out 1 "/* Mode $view_mode. Clock-to-output arcs scaled by the derates of the SDC, late $derate(late) and early $derate(early). */"]
 set file [open $model w]
 puts -nonewline $file [join $out \n]
 close $file
