@@ -410,20 +410,26 @@ $(VIEWS)/check/wrapper.v: $(BUILD)/6_final.v scripts/views_wrapper.tcl
 
 # Each model is timed in a wrapper and compared port by port with the
 # block's own timing on its extracted layout, within 20 ps.
-port_timing = CORNER=$(1) SIDE=block $(LAYOUT_RUN) scripts/views_port_timing.tcl \
-	&& CORNER=$(1) SIDE=model $(LAYOUT_RUN) scripts/views_port_timing.tcl \
-	&& $(PYTHON) scripts/views_compare.py $(VIEWS)/check/ports_block_$(1).tsv $(VIEWS)/check/ports_model_$(1).tsv \
-	   --tolerance 0.020 --summary $(VIEWS)/check/timing_$(1).txt
+# $(1) mode, $(2) corner
+port_timing = MODE=$(1) CORNER=$(2) SIDE=block $(LAYOUT_RUN) scripts/views_port_timing.tcl \
+	&& MODE=$(1) CORNER=$(2) SIDE=model $(LAYOUT_RUN) scripts/views_port_timing.tcl \
+	&& $(PYTHON) scripts/views_compare.py $(VIEWS)/check/ports_block_$(1)_$(2).tsv $(VIEWS)/check/ports_model_$(1)_$(2).tsv \
+	   --tolerance 0.020 --summary $(VIEWS)/check/timing_$(1)_$(2).txt
 
 views-check: views $(VIEWS)/check/wrapper.v
 	scripts/run_steps.sh $(VIEWS)/check \
 	    lef="$(LAYOUT_RUN) scripts/views_check_lef.tcl" \
-	    timing_slow="$(call port_timing,slow)" \
-	    timing_typ="$(call port_timing,typ)" \
-	    timing_fast="$(call port_timing,fast)"
+	    timing_func_slow="$(call port_timing,func,slow)" \
+	    timing_func_typ="$(call port_timing,func,typ)" \
+	    timing_func_fast="$(call port_timing,func,fast)" \
+	    timing_shift_slow="$(call port_timing,shift,slow)" \
+	    timing_shift_typ="$(call port_timing,shift,typ)" \
+	    timing_shift_fast="$(call port_timing,shift,fast)"
 
 # An abstract with a TopMetal2 obstruction, one with a west pin on a
-# vertical layer (whichever horizontal layer it had), and the fast model against the slow layout must fail.
+# vertical layer (whichever horizontal layer it had), the fast model against
+# the slow layout and the shift model in the functional mode, which leaves
+# ahb_rst_n untimed, must fail.
 views-check-fails: views $(VIEWS)/check/wrapper.v
 	@mkdir -p $(VIEWS)/check/bad
 	sed '/^  OBS/a\    LAYER TopMetal2 ;\n     RECT  100 100 400 300 ;' $(VIEWS)/aligner.lef > $(VIEWS)/check/bad/top_metal2.lef
@@ -433,9 +439,14 @@ views-check-fails: views $(VIEWS)/check/wrapper.v
 	! cmp -s $(VIEWS)/aligner.lef $(VIEWS)/check/bad/pin_layer.lef
 	! VIEW_LEF=$(VIEWS)/check/bad/pin_layer.lef $(LAYOUT_RUN) scripts/views_check_lef.tcl > $(VIEWS)/check/bad/pin_layer.log 2>&1
 	grep "^FAIL pin smp_data\[0\] on Metal2" $(VIEWS)/check/bad/pin_layer.log
-	CORNER=slow SIDE=block $(LAYOUT_RUN) scripts/views_port_timing.tcl > $(VIEWS)/check/bad/corner_block.log 2>&1
-	CORNER=slow MODEL_CORNER=fast SIDE=model PORTS_FILE=$(VIEWS)/check/bad/ports_model_fast_on_slow.tsv \
+	MODE=func CORNER=slow SIDE=block $(LAYOUT_RUN) scripts/views_port_timing.tcl > $(VIEWS)/check/bad/corner_block.log 2>&1
+	MODE=func CORNER=slow MODEL_CORNER=fast SIDE=model PORTS_FILE=$(VIEWS)/check/bad/ports_model_fast_on_slow.tsv \
 	    $(LAYOUT_RUN) scripts/views_port_timing.tcl > $(VIEWS)/check/bad/corner_model.log 2>&1
-	! $(PYTHON) scripts/views_compare.py $(VIEWS)/check/ports_block_slow.tsv \
+	! $(PYTHON) scripts/views_compare.py $(VIEWS)/check/ports_block_func_slow.tsv \
 	    $(VIEWS)/check/bad/ports_model_fast_on_slow.tsv > $(VIEWS)/check/bad/corner.log
 	grep -m 3 "^FAIL .* difference" $(VIEWS)/check/bad/corner.log
+	MODE=func CORNER=slow MODEL_MODE=shift SIDE=model PORTS_FILE=$(VIEWS)/check/bad/ports_model_shift_in_func.tsv \
+	    $(LAYOUT_RUN) scripts/views_port_timing.tcl > $(VIEWS)/check/bad/mode_model.log 2>&1
+	! $(PYTHON) scripts/views_compare.py $(VIEWS)/check/ports_block_func_slow.tsv \
+	    $(VIEWS)/check/bad/ports_model_shift_in_func.tsv > $(VIEWS)/check/bad/mode.log
+	grep "^FAIL ahb_rst_n setup: timed on only one side" $(VIEWS)/check/bad/mode.log

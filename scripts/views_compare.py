@@ -6,9 +6,10 @@
 import argparse
 import sys
 
-# core_rst_n is bounded by set_max_delay -ignore_clock_latency inside the
-# block, while a Liberty setup arc counts the clock latency, so its setup
-# slack is not compared. Its hold is a false path on both sides.
+# In mode func core_rst_n is bounded by set_max_delay -ignore_clock_latency
+# inside the block, while a Liberty setup arc counts the clock latency, so
+# its setup slack is not compared. Its hold is a false path on both sides,
+# and in mode shift the port is held by case analysis.
 NOT_COMPARED = {
     ("core_rst_n", "setup"): "set_max_delay -ignore_clock_latency, which a Liberty arc can't carry",
 }
@@ -58,16 +59,18 @@ def main():
 
     worst = {"setup": (0.0, "-"), "hold": (0.0, "-")}
     compared = 0
+    left_out = []
     for name in sorted(set(block) & set(model)):
         if block[name][0] != model[name][0]:
             failures.append(f"{name}: {block[name][0]} on the block, {model[name][0]} on the model")
             continue
         for index, check in ((1, "setup"), (2, "hold")):
-            if (name, check) in NOT_COMPARED:
-                continue
             block_slack = block[name][index]
             model_slack = model[name][index]
             if block_slack is None and model_slack is None:
+                continue
+            if (name, check) in NOT_COMPARED:
+                left_out.append((name, check))
                 continue
             if block_slack is None or model_slack is None:
                 failures.append(f"{name} {check}: timed on only one side (block {block_slack}, model {model_slack})")
@@ -89,7 +92,7 @@ def main():
         f"worst setup difference: {worst['setup'][0] * 1000:+.1f} ps at {worst['setup'][1]}",
         f"worst hold difference:  {worst['hold'][0] * 1000:+.1f} ps at {worst['hold'][1]}",
     ]
-    lines += [f"not compared: {name} {check}, {reason}" for (name, check), reason in NOT_COMPARED.items()]
+    lines += [f"not compared: {name} {check}, {NOT_COMPARED[name, check]}" for name, check in left_out]
     lines += [f"clock port {name}: timed through its arcs" for name in sorted(block_clocks)]
     lines += [f"mean register arrival of {clock}: {value:.3f} ns" for clock, value in sorted(latencies.items())]
     lines += [f"FAIL {failure}" for failure in failures[:40]]

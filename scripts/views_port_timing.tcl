@@ -1,17 +1,23 @@
 # ============================================================================
 # views_port_timing.tcl : port slacks of the block or its timing model
 # ============================================================================
-# One corner a session (CORNER slow, typ or fast). SIDE block times the
-# routed block on its extracted parasitics, SIDE model times a wrapper around
-# the abstract and the Liberty model of MODEL_CORNER (default CORNER). Both
-# sides take the constraints that the model was written from, without
-# driving cells, and count port delays from the clock ports, because the
-# model refers every arc to its clock pin. PORTS_FILE names the output in
-# place of check/ports_SIDE_CORNER.tsv.
+# One corner a session (CORNER slow, typ or fast, MODE func or shift). SIDE
+# block times the routed block on its extracted parasitics, SIDE model times
+# a wrapper around the abstract and the Liberty model of MODEL_MODE and
+# MODEL_CORNER (default MODE and CORNER). Both sides take the constraints of
+# MODE that the model was written from, without driving cells, and count
+# port delays from the clock ports, because the model refers every arc to
+# its clock pin. PORTS_FILE names the output in place of
+# check/ports_SIDE_MODE_CORNER.tsv.
 
 set check_corner $::env(CORNER)
 set side $::env(SIDE)
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set model_mode [expr {[info exists ::env(MODEL_MODE)] ? $::env(MODEL_MODE) : $mode}]
 set model_corner [expr {[info exists ::env(MODEL_CORNER)] ? $::env(MODEL_CORNER) : $check_corner}]
+foreach value [list $mode $model_mode] {
+    if {$value ni {func shift}} { error "MODE and MODEL_MODE must be func or shift, not $value" }
+}
 set corner_views {
     slow {slow_1p08V_125C slow_1p08V_125C}
     typ  {typ_1p20V_25C   typ_1p20V_25C}
@@ -20,6 +26,7 @@ set corner_views {
 set timing_corners [dict create $check_corner [dict get $corner_views $check_corner]]
 set pvt [lindex [dict get $corner_views $check_corner] 0]
 set model_pvt [lindex [dict get $corner_views $model_corner] 0]
+set model_name [expr {$model_mode eq "func" ? "aligner_$model_pvt" : "aligner_${model_mode}_$model_pvt"}]
 
 source [file join [file dirname [info script]] .. flow setup.tcl]
 set views_dir $build_dir/views
@@ -31,22 +38,22 @@ file mkdir $check_dir
 # ----------------------------------------------------------------------------
 if {$side eq "block"} {
     read_db $build_dir/6_final.odb
-    read_sdc $views_dir/sdc/func.sdc
+    read_sdc $views_dir/sdc/$mode.sdc
     set_propagated_clock [all_clocks]
     read_spef $views_dir/aligner_$pvt.spef
 } elseif {$side eq "model"} {
     read_lef $views_dir/aligner.lef
-    read_liberty $views_dir/aligner_$model_pvt.lib
+    read_liberty $views_dir/$model_name.lib
     read_verilog $check_dir/wrapper.v
     link_design aligner_wrapper
 
-    set file [open $views_dir/aligner_func.sdc]
+    set file [open $views_dir/aligner_$mode.sdc]
     set lines [split [read $file] \n]
     close $file
-    set file [open $check_dir/aligner_func_undriven.sdc w]
+    set file [open $check_dir/aligner_${mode}_undriven.sdc w]
     puts $file [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] \n]
     close $file
-    read_sdc $check_dir/aligner_func_undriven.sdc
+    read_sdc $check_dir/aligner_${mode}_undriven.sdc
     set_propagated_clock [all_clocks]
 } else {
     error "SIDE must be block or model, not $side"
@@ -64,7 +71,7 @@ set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
 }
-set ports_file [expr {[info exists ::env(PORTS_FILE)] ? $::env(PORTS_FILE) : "$check_dir/ports_${side}_$check_corner.tsv"}]
+set ports_file [expr {[info exists ::env(PORTS_FILE)] ? $::env(PORTS_FILE) : "$check_dir/ports_${side}_${mode}_$check_corner.tsv"}]
 set out [open $ports_file w]
 puts $out "# port\tdirection\tsetup_ns\thold_ns"
 set count 0
@@ -88,4 +95,4 @@ if {$side eq "block"} {
     }
 }
 close $out
-puts "$side at $check_corner: $count ports written to $ports_file"
+puts "$side in mode $mode at $check_corner: $count ports written to $ports_file"
