@@ -288,23 +288,30 @@ with the kit's cell and SRAM models.
 into ``views/`` of the build folder (``build/aligner/views/`` for the
 A-stepping). None of them is committed.
 
-=============================  ===================================================
-File                           Content
-=============================  ===================================================
-``aligner.gds``                layout, a link to the final GDS
-``aligner.lef``                abstract with pins, antenna values and obstructions
-``aligner_<corner>.lib``       timing model of the functional mode, one a corner
-``aligner.v``                  final netlist without supply pins
-``aligner_power.v``            final netlist with ``VDD`` and ``VSS``
-``aligner_<corner>.spef``      extracted parasitics, one a corner
-``aligner_func.sdc``           boundary constraints, functional mode
-``aligner_shift.sdc``          boundary constraints, scan shift mode
-=============================  ===================================================
+==============================  ===================================================
+File                            Content
+==============================  ===================================================
+``aligner.gds``                 layout, a link to the final GDS
+``aligner.lef``                 abstract with pins, antenna values and obstructions
+``aligner_<corner>.lib``        timing model of the functional mode, one a corner
+``aligner_shift_<corner>.lib``  timing model of the scan shift mode, one a corner
+``aligner.v``                   final netlist without supply pins
+``aligner_power.v``             final netlist with ``VDD`` and ``VSS``
+``aligner_<corner>.spef``       extracted parasitics, one a corner
+``aligner_func.sdc``            boundary constraints, functional mode
+``aligner_shift.sdc``           boundary constraints, scan shift mode
+==============================  ===================================================
 
 The corners are those of the kit's cell libraries (``slow_1p08V_125C``,
 ``typ_1p20V_25C`` and ``fast_1p32V_m40C``). The SRAMs are timed with their
 views of the same corner, at -55 C for the fast one. ``make views-check``
 reads the views back (section 8.6).
+
+The views are built from ``6_final.odb``, ``6_final.def``, ``6_final.v``,
+``6_final_power.v`` and ``6_final.gds`` alone, so a folder that holds only
+these files serves too. Such a folder is named by ``BUILD``, for example
+``make views views-check BUILD=<folder>``, with ``STEPPING=B`` for a B
+database.
 
 8.2 Abstract
 ------------
@@ -316,14 +323,37 @@ the pins keep their shapes and antenna values.
 8.3 Timing models
 -----------------
 
-Each model is written in a session of its own, on the layout with its corner's
-extracted parasitics. The block's SDC is read without its driving cells,
-because the model would otherwise add the driver's delay to each arc. The
-models hold ``test_mode`` and ``scan_en`` at 0. Every port has arcs except
-those two and the nine unread AHB-Lite inputs. A model holds 204 inputs with a
-setup check, 203 with a hold check (all but ``core_rst_n``) and 221 outputs
-with a clock-to-output arc. Each check and arc has a late and an early
-version, and the early one is marked by an ``sdf_cond``.
+Each model is written in a session of its own, with one corner loaded, on the
+layout with that corner's extracted parasitics. With several corners loaded,
+every model would get the slow corner's clock-to-output delays. The block's
+SDC is read without its driving cells, because the model would otherwise add
+the driver's delay to each arc.
+
+Each corner has a model of the functional mode, written from
+``constraints/func.sdc``, and one of the scan shift mode, written from
+``constraints/shift.sdc``. The two are given in the following table, with the
+ports that each holds by case analysis and the number of inputs with a setup
+or a hold check and of outputs with a clock-to-output arc.
+
+==============================  =====  ======================================  =====  ====  =======
+Model                           Mode   Ports held                              Setup  Hold  Outputs
+==============================  =====  ======================================  =====  ====  =======
+``aligner_<corner>.lib``        func   ``test_mode`` and ``scan_en`` at 0      204    203   221
+``aligner_shift_<corner>.lib``  shift  ``test_mode``, ``scan_en``,             202    202   221
+                                       ``core_rst_n`` and ``ahb_rst_n`` at 1
+==============================  =====  ======================================  =====  ====  =======
+
+The held ports and the nine unread AHB-Lite inputs have no arcs, and
+``core_rst_n`` has no hold check (section 6). Each check and arc has a late
+and an early version, and the early one is marked by an ``sdf_cond``. A
+comment at the top of each model names its mode.
+
+The kit's scan flops keep the setup and hold checks of their data input while
+``scan_en`` is high, so the shift mode removes no check at the signal ports.
+On layout L19 (A database) the shift models therefore differ from the
+functional models of the same corner only in the arcs of the two resets,
+which the tester holds high, and elsewhere by 0.4 ps at most. The chip should
+time its scan shift mode on the shift models.
 
 The block's derates of 5% are inside the arcs, so the chip must set a derate
 of 1.0 on the block's instance. A chip that derates the block again counts the
@@ -331,17 +361,17 @@ on-chip variation twice. The model writer leaves the derates out of the
 clock-to-output arcs, which would then be 5% fast late and 5% slow early (0.25
 ns at ``smp_ready`` at the slow corner). The flow multiplies those arcs by the
 SDC's derates of 1.05 and 0.95 after writing, which is exact because the SDC
-gives one derate to every cell and net. A comment at the top of each model
+gives one derate to every cell and net. The comment at the top of each model
 records this.
 
 Each clock pin carries the range of its tree (``min_clock_tree_path`` and
 ``max_clock_tree_path``, section 5.2) and a least period, which the chip's
-timing checks against its clock. On layout L19 the least period of
-``core_clk`` is 7.697 ns at the slow corner. The model has no arcs for the exceptions
-between the two clocks, whose paths lie inside the block. ``core_rst_n`` keeps
-a setup arc to ``core_clk`` that counts the clock's latency. Inside the block
-the port is bounded without that latency (section 6), and sign-off checks it
-there.
+timing checks against its clock. On layout L19 (A database) the least period
+of ``core_clk`` is 7.697 ns at the slow corner in both modes. The models have
+no arcs for the exceptions between the two clocks, whose paths lie inside the
+block. The functional model keeps a setup arc from ``core_rst_n`` to
+``core_clk`` that counts the clock's latency. Inside the block the port is
+bounded without that latency (section 6), and sign-off checks it there.
 
 8.4 Parasitics
 --------------
@@ -392,39 +422,48 @@ TopMetal2 or TopVia2.
 
 Each model is timed in a wrapper that holds the block as one cell, with the
 abstract and the model, and compared with the block itself on its extracted
-layout at the same corner. Both sides read the constraints that the model was
-written from, without driving cells, and count the port delays from the clock
-ports, since the model refers its arcs to the clock pins. The setup and hold
-slack of each port must agree within 20 ps. The clock ports are judged through
-the arcs of the other ports, and the setup of ``core_rst_n`` is left out for
-the reason given in section 8.3.
+layout at the same corner and in the same mode. Both sides read the
+constraints that the model was written from, without driving cells, and count
+the port delays from the clock ports, since the model refers its arcs to the
+clock pins. The setup and hold slack of each port must agree within 20 ps.
+The clock ports are judged through the arcs of the other ports, and the
+functional setup of ``core_rst_n`` is left out for the reason given in
+section 8.3. In the shift mode both resets are held, which leaves 846 checks.
 
-The views of layout L19, the routed A database, passed both checks. The model results are given in the
-following table, where a negative difference means that the model gives less
-slack than the block.
+The views of layout L19 (A database) passed both checks. The model results
+are given in the following table, where a negative difference means that the
+model gives less slack than the block.
 
-=========  ======  ==========================  ==============================  ======
-Corner     Checks  Worst setup difference      Worst hold difference           Result
-=========  ======  ==========================  ==============================  ======
-slow       848     -6.0 ps (``scan_out[6]``)   -4.0 ps (``scan_out[6]``)       pass
-typical    848     -2.7 ps (``haddr[6]``)      -3.0 ps (``scan_out[6]``)       pass
-fast       848     -2.5 ps (``haddr[6]``)      -1.9 ps (``scan_out[6]``)       pass
-=========  ======  ==========================  ==============================  ======
+=========  =====  ======  ==========================  ==============================  ======
+Corner     Mode   Checks  Worst setup difference      Worst hold difference           Result
+=========  =====  ======  ==========================  ==============================  ======
+slow       func   848     -6.0 ps (``scan_out[6]``)   -4.0 ps (``scan_out[6]``)       pass
+slow       shift  846     -6.0 ps (``scan_out[6]``)   -4.1 ps (``scan_out[6]``)       pass
+typical    func   848     -2.7 ps (``haddr[6]``)      -3.0 ps (``scan_out[6]``)       pass
+typical    shift  846     -2.7 ps (``haddr[6]``)      -3.0 ps (``scan_out[6]``)       pass
+fast       func   848     -2.5 ps (``haddr[6]``)      -1.9 ps (``scan_out[6]``)       pass
+fast       shift  846     -2.5 ps (``haddr[6]``)      -1.9 ps (``scan_out[6]``)       pass
+=========  =====  ======  ==========================  ==============================  ======
+
+The views of the B database of layout L19, built with ``STEPPING=B``, passed
+both checks as well, with the same worst difference of -6.0 ps at the slow
+corner.
 
 ``make views-check-fails`` shows each check failing on a bad input. An
 abstract with a TopMetal2 obstruction and one with ``smp_data[0]`` moved to
-Metal2 each failed with the message of its fault, and the fast model timed
-against the slow layout failed on 838 of the 848 checks, by up to 4.09 ns.
+Metal2 each failed with the message of its fault. The fast functional model
+timed against the slow layout failed on 838 of the 848 checks, by up to
+4.09 ns. The slow shift model timed in the functional mode failed because it
+leaves ``ahb_rst_n`` untimed.
 
 8.7 Limits of the views
 -----------------------
 
-The models cover the functional mode only. No scan shift model is written, so
-the chip's shift timing across the block's edge rests on the 2 ns budgets of
-the scan ports. The read-back compares each model with the layout tool's
-timing of the block, not with sign-off's. The figures of this section come
-from the views of layout L19, and the views of the B database are written and
-checked by the same targets.
+The models cover the functional and scan shift modes. No capture mode is
+modelled, as none is timed (section 7). The read-back compares each model
+with the layout tool's timing of the block, not with sign-off's. The figures
+of this section come from the views of layout L19, and the views of the B
+database are written and checked by the same targets.
 
 9 A and B databases
 ===================
