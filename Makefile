@@ -341,11 +341,15 @@ signoff-eco: $(BUILD_ECO)/6_final.gds
 # ----------------------------------------------------------------------------
 # Views of the routed block for chip integration. They are written from the
 # final database as it stands, so that a copy of it in its own folder serves
-# too, and the GDS view links to the final GDS.
+# too, and the GDS view links to the final GDS. The rules name no file that a
+# stage builds (the DEF is read but not listed), since in a folder that holds
+# only the final files make would otherwise try to rebuild the flow.
 VIEWS        := $(BUILD)/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+FUNC_MODELS  := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/aligner_$(corner).lib)
+SHIFT_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/aligner_shift_$(corner).lib)
 VIEW_FILES   := $(VIEWS)/aligner.gds $(VIEWS)/aligner.lef $(VIEWS)/aligner.v $(VIEWS)/aligner_power.v \
-                $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/aligner_$(corner).lib $(VIEWS)/aligner_$(corner).spef) \
+                $(FUNC_MODELS) $(SHIFT_MODELS) $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/aligner_$(corner).spef) \
                 $(VIEWS)/aligner_func.sdc $(VIEWS)/aligner_shift.sdc
 FINAL_DB     := $(BUILD)/6_final.odb
 
@@ -377,7 +381,7 @@ $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/aligner_$(corner).spef) &: $(FINAL_DB)
 	openroad -no_splash -no_init -threads $(THREADS) -exit flow/views_spef.tcl 2>&1 | tee $(BUILD)/logs/views_spef.log
 
 # The timing models are written from the block's SDC without its driving
-# cells.
+# cells, one mode and one corner a run.
 $(VIEWS)/sdc/aligner.sdc: $(SDC)
 	@mkdir -p $(@D)
 	grep -q '^\s*set_driving_cell\s' constraints/aligner.sdc
@@ -386,9 +390,13 @@ $(VIEWS)/sdc/aligner.sdc: $(SDC)
 	cp constraints/func.sdc constraints/shift.sdc $(@D)
 	mv $@.new $@
 
-$(VIEWS)/aligner_%.lib: $(VIEWS)/aligner_%.spef $(VIEWS)/sdc/aligner.sdc $(FINAL_DB) flow/views_timing.tcl $(SETUP)
+$(FUNC_MODELS): $(VIEWS)/aligner_%.lib: $(VIEWS)/aligner_%.spef $(VIEWS)/sdc/aligner.sdc $(FINAL_DB) flow/views_timing.tcl $(SETUP)
 	@mkdir -p $(BUILD)/logs
-	CORNER=$(firstword $(subst _, ,$*)) $(LAYOUT_RUN) flow/views_timing.tcl 2>&1 | tee $(BUILD)/logs/views_timing_$*.log
+	MODE=func CORNER=$(firstword $(subst _, ,$*)) $(LAYOUT_RUN) flow/views_timing.tcl 2>&1 | tee $(BUILD)/logs/views_timing_func_$*.log
+
+$(SHIFT_MODELS): $(VIEWS)/aligner_shift_%.lib: $(VIEWS)/aligner_%.spef $(VIEWS)/sdc/aligner.sdc $(FINAL_DB) flow/views_timing.tcl $(SETUP)
+	@mkdir -p $(BUILD)/logs
+	MODE=shift CORNER=$(firstword $(subst _, ,$*)) $(LAYOUT_RUN) flow/views_timing.tcl 2>&1 | tee $(BUILD)/logs/views_timing_shift_$*.log
 
 $(VIEWS)/aligner_func.sdc $(VIEWS)/aligner_shift.sdc: $(VIEWS)/aligner_%.sdc: constraints/%.sdc $(SDC) scripts/views_sdc.tcl
 	@mkdir -p $(@D)
@@ -400,20 +408,26 @@ $(VIEWS)/check/wrapper.v: $(BUILD)/6_final.v scripts/views_wrapper.tcl
 
 # Each model is timed in a wrapper and compared port by port with the
 # block's own timing on its extracted layout, within 20 ps.
-port_timing = CORNER=$(1) SIDE=block $(LAYOUT_RUN) scripts/views_port_timing.tcl \
-	&& CORNER=$(1) SIDE=model $(LAYOUT_RUN) scripts/views_port_timing.tcl \
-	&& $(PYTHON) scripts/views_compare.py $(VIEWS)/check/ports_block_$(1).tsv $(VIEWS)/check/ports_model_$(1).tsv \
-	   --tolerance 0.020 --summary $(VIEWS)/check/timing_$(1).txt
+# $(1) mode, $(2) corner
+port_timing = MODE=$(1) CORNER=$(2) SIDE=block $(LAYOUT_RUN) scripts/views_port_timing.tcl \
+	&& MODE=$(1) CORNER=$(2) SIDE=model $(LAYOUT_RUN) scripts/views_port_timing.tcl \
+	&& $(PYTHON) scripts/views_compare.py $(VIEWS)/check/ports_block_$(1)_$(2).tsv $(VIEWS)/check/ports_model_$(1)_$(2).tsv \
+	   --tolerance 0.020 --summary $(VIEWS)/check/timing_$(1)_$(2).txt
 
 views-check: views $(VIEWS)/check/wrapper.v
 	scripts/run_steps.sh $(VIEWS)/check \
 	    lef="$(LAYOUT_RUN) scripts/views_check_lef.tcl" \
-	    timing_slow="$(call port_timing,slow)" \
-	    timing_typ="$(call port_timing,typ)" \
-	    timing_fast="$(call port_timing,fast)"
+	    timing_func_slow="$(call port_timing,func,slow)" \
+	    timing_func_typ="$(call port_timing,func,typ)" \
+	    timing_func_fast="$(call port_timing,func,fast)" \
+	    timing_shift_slow="$(call port_timing,shift,slow)" \
+	    timing_shift_typ="$(call port_timing,shift,typ)" \
+	    timing_shift_fast="$(call port_timing,shift,fast)"
 
 # An abstract with a TopMetal2 obstruction, one with a west pin on a
-# vertical layer (whichever horizontal layer it had), and the fast model against the slow layout must fail.
+# vertical layer (whichever horizontal layer it had), the fast model against
+# the slow layout and the shift model in the functional mode, which leaves
+# ahb_rst_n untimed, must fail.
 views-check-fails: views $(VIEWS)/check/wrapper.v
 	@mkdir -p $(VIEWS)/check/bad
 	sed '/^  OBS/a\    LAYER TopMetal2 ;\n     RECT  100 100 400 300 ;' $(VIEWS)/aligner.lef > $(VIEWS)/check/bad/top_metal2.lef
@@ -423,12 +437,17 @@ views-check-fails: views $(VIEWS)/check/wrapper.v
 	! cmp -s $(VIEWS)/aligner.lef $(VIEWS)/check/bad/pin_layer.lef
 	! VIEW_LEF=$(VIEWS)/check/bad/pin_layer.lef $(LAYOUT_RUN) scripts/views_check_lef.tcl > $(VIEWS)/check/bad/pin_layer.log 2>&1
 	grep "^FAIL pin smp_data\[0\] on Metal2" $(VIEWS)/check/bad/pin_layer.log
-	CORNER=slow SIDE=block $(LAYOUT_RUN) scripts/views_port_timing.tcl > $(VIEWS)/check/bad/corner_block.log 2>&1
-	CORNER=slow MODEL_CORNER=fast SIDE=model PORTS_FILE=$(VIEWS)/check/bad/ports_model_fast_on_slow.tsv \
+	MODE=func CORNER=slow SIDE=block $(LAYOUT_RUN) scripts/views_port_timing.tcl > $(VIEWS)/check/bad/corner_block.log 2>&1
+	MODE=func CORNER=slow MODEL_CORNER=fast SIDE=model PORTS_FILE=$(VIEWS)/check/bad/ports_model_fast_on_slow.tsv \
 	    $(LAYOUT_RUN) scripts/views_port_timing.tcl > $(VIEWS)/check/bad/corner_model.log 2>&1
-	! $(PYTHON) scripts/views_compare.py $(VIEWS)/check/ports_block_slow.tsv \
+	! $(PYTHON) scripts/views_compare.py $(VIEWS)/check/ports_block_func_slow.tsv \
 	    $(VIEWS)/check/bad/ports_model_fast_on_slow.tsv > $(VIEWS)/check/bad/corner.log
 	grep -m 3 "^FAIL .* difference" $(VIEWS)/check/bad/corner.log
+	MODE=func CORNER=slow MODEL_MODE=shift SIDE=model PORTS_FILE=$(VIEWS)/check/bad/ports_model_shift_in_func.tsv \
+	    $(LAYOUT_RUN) scripts/views_port_timing.tcl > $(VIEWS)/check/bad/mode_model.log 2>&1
+	! $(PYTHON) scripts/views_compare.py $(VIEWS)/check/ports_block_func_slow.tsv \
+	    $(VIEWS)/check/bad/ports_model_shift_in_func.tsv > $(VIEWS)/check/bad/mode.log
+	grep "^FAIL ahb_rst_n setup: timed on only one side" $(VIEWS)/check/bad/mode.log
 
 # ----------------------------------------------------------------------------
 # Revision 2
