@@ -513,7 +513,27 @@ rev2-equivalence-fails: $(REV2)/design.json $(BUILD)/1_synth.v
 BASE_SUM      := eco/base.sha256
 CHANGE_INPUTS := $(BUILD)/6_final.odb $(SETTINGS) flow/metal_change.tcl tools/metal_edits.tcl eco/metal_patch.tcl $(SDC)
 
-.PHONY: base-sum base-check base-check-fails change metal-patch layer-changes
+.PHONY: spare-report spare-report-fails base-sum base-check base-check-fails change metal-patch layer-changes
+
+# Spare cells of the base by cluster, each spare flop with its clock leaf
+# and scan chain
+spare-report: $(BUILD)/6_final.def
+	$(LAYOUT_RUN) scripts/spare_report.tcl 2>&1 | tee $(BUILD)/logs/spare_report.log
+
+# A spare input moved to the tie cell of another cluster, and a spare flop
+# clocked from the AHB clock's tree, must fail the report.
+spare-report-fails: $(BUILD)/6_final.def
+	@mkdir -p $(BUILD)/checks/spare_fails
+	$(PYTHON) scripts/def_move_pin.py $(BUILD)/6_final.def $(BUILD)/checks/spare_fails/tie.def \
+	    spare_c0_0_inv_1_0 A spare_c0_1_tielo_0_net
+	! DEF=$(BUILD)/checks/spare_fails/tie.def REPORT=$(BUILD)/checks/spare_fails/tie.txt \
+	    $(LAYOUT_RUN) scripts/spare_report.tcl > $(BUILD)/checks/spare_fails/tie.log 2>&1
+	grep "^FAIL spare_c0_0_inv_1_0/A is on spare_c0_1_tielo_0_net" $(BUILD)/checks/spare_fails/tie.log
+	$(PYTHON) scripts/def_move_pin.py $(BUILD)/6_final.def $(BUILD)/checks/spare_fails/clock.def \
+	    spare_c0_0_flop_core_clk_0 CLK clknet_leaf_9_ahb_clk
+	! DEF=$(BUILD)/checks/spare_fails/clock.def REPORT=$(BUILD)/checks/spare_fails/clock.txt \
+	    $(LAYOUT_RUN) scripts/spare_report.tcl > $(BUILD)/checks/spare_fails/clock.log 2>&1
+	grep "^FAIL spare_c0_0_flop_core_clk_0 is clocked from 'ahb_clk'" $(BUILD)/checks/spare_fails/clock.log
 
 # Written once from the signed-off base, and committed
 base-sum: $(BUILD)/6_final.def
