@@ -54,6 +54,7 @@ def main():
 
     macro_boxes = []
     cells = []
+    spare_area = 0.0
     for component in layout["components"]:
         master = masters.get(component["master"])
         if master is None or component["x"] is None:
@@ -65,8 +66,12 @@ def main():
         if master["class"] == "BLOCK":
             macro_boxes.append(box)
         elif master["class"] == "CORE" and not component["master"].startswith(("sg13g2_fill", "sg13g2_decap")):
-            if netlist is None or component["name"] in netlist:
+            # Spare cells are added after global placement and enter
+            # detailed placement with the netlist.
+            if netlist is None or component["name"] in netlist or component["name"].startswith("spare_"):
                 cells.append(box)
+                if netlist is not None and component["name"].startswith("spare_"):
+                    spare_area += (box[2] - box[0]) * (box[3] - box[1])
 
     core = figures["core"]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
@@ -74,8 +79,11 @@ def main():
     cell_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in cells)
     netlist_area = figures["std_area"]
     print(f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, macros {macro_area:.0f} um2")
-    print(f"starting utilization {100 * netlist_area / (core_area - macro_area):.1f}% "
+    print(f"starting utilization {100 * netlist_area / (core_area - macro_area):.2f}% "
           f"(netlist entering placement, {netlist_area:.0f} um2)")
+    if spare_area:
+        print(f"with spare cells     {100 * (netlist_area + spare_area) / (core_area - macro_area):.2f}% "
+              f"({netlist_area + spare_area:.0f} um2, {spare_area:.0f} um2 of spares)")
     print(f"placed utilization   {100 * cell_area / (core_area - macro_area):.1f}% ({cell_area:.0f} um2)")
     print(f"{'region':12s} {'free_um2':>10s} {'cells_um2':>10s} {'density':>8s}")
 
