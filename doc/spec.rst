@@ -484,6 +484,58 @@ horizontal Metal5 straps over the macros and vertical TopMetal1 straps,
 which are the block's supply pins. Metal5 over the cells is left to signals. TopMetal2 is left to the chip. Static IR
 drop is at most 3% on each rail.
 
+7.4 Spare cells
+---------------
+
+The base holds spare cells, so that a late change can be made in the metal
+layers alone. The likely late change is a register-level fix: a new status
+or control bit, a changed constant in a read value, or a compare of two
+existing values. Such a fix needs a flip-flop with reset, a few gates of
+decode, XOR gates for compares and constants, a multiplexer for a select,
+buffers to drive a longer wire, and diodes for the antenna ratio of a new
+net. The spares are grouped in clusters, and the contents of each kind of
+cluster are given in the following table.
+
+=================  ========  ======  =====  ===================================
+Cell               Standard  Status  AHB    Use
+=================  ========  ======  =====  ===================================
+``inv_1``          4         8       6      polarity
+``nand2_1``        4         16      6      decode, compare tree
+``nor2_1``         4         12      6      decode, compare tree
+``a21oi_1``        2         4       4      AND-OR of a set and a hold term
+``o21ai_1``        2         4       4      OR-AND of a clear and a hold term
+``xor2_1``         2         20      4      compare, changed constant
+``mux2_1``         2         2       2      select
+``buf_2``          2         2       2      local drive
+``buf_8``          1         1       1      long wire
+``sdfrbpq_1``      2         2       4      register with reset, on a chain
+``antennanp``      4         8       6      antenna ratio of a new net
+``tielo/tiehi``    7         18      9      spare inputs, at most 8 loads each
+=================  ========  ======  =====  ===================================
+
+Each standard cluster lies at one point of a grid over the logic regions:
+six points along each channel (C0, C1, C2) at a sixth of its length, two in
+each half of the spine, one in the R0 gap and one beside the update ports
+in C1 west. The status cluster lies at the centroid of the scale registers
+and the ``singular`` register, and the AHB cluster at the centroid of the
+``hrdata`` registers. Both are sized for the revision 2 patch, which needs
+16 XOR gates, 12 NAND gates, 7 NOR gates, 4 inverters, an OR-AND gate and a
+flip-flop in the status cluster, and 2 inverters, a NAND, a NOR and an AND-OR
+gate in the AHB cluster.
+
+Spare gate inputs are tied to the tie cells of their own cluster and their
+outputs are left open. Each spare flip-flop is clocked from an ungated leaf
+of the core clock tree (two AHB cluster flops from the AHB clock tree) and
+is stitched into the scan chain of its region, with its data input tied low
+and its reset tied inactive, so that a change rewires only those two pins.
+The chains stay balanced (1,062 or 1,063 flops on chains 0 to 6, 90 on chain
+7). Antenna diodes are left unconnected until a changed net needs one.
+
+The base holds 1,018 spare cells (54 flip-flops) in 26 clusters, 11,837 um2
+or 1.4% of the standard-cell area. With them the starting utilization is
+56.78% (56.01% without), and every region stays at or below 65% starting
+density.
+
 8 Timing structure
 ==================
 
@@ -541,6 +593,23 @@ A-stepping tapes out on the rules of sections 6 and 8, so both databases are
 delivered. The RTL, the constraint files and the flow scripts of the
 A-stepping are unchanged, and make rebuilds the A database exactly.
 
+Three databases are built, in the order of the following table.
+
+========  =========  ================================================================
+Database  Revision   Made from
+========  =========  ================================================================
+A0        1          the frozen RTL (64c40d6) by the flow, with the spare cells of 7.4
+A1        2          A0, by the metal-only change of section 11
+B         2          A1, by the hold and transition ECO of this section
+========  =========  ================================================================
+
+A0 replaces the release 1.1 layout (L19) as the A-stepping base, which is
+valid because L19 has not been taped out. Commit 0156a69 still rebuilds
+release 1.1. A1 is the A-stepping that is delivered. Before the change runs,
+make compares the rebuilt A0 with a committed checksum of the signed-off A0
+(``eco/base.sha256``), since the frozen checks of A1 start from whatever
+base the same run built.
+
 10.1 Targets
 ------------
 
@@ -596,3 +665,51 @@ A net that crosses a record band has no vertical routing layer over the
 macros and is routed round through the spine, at up to six times the length
 of its pin box. Repeaters for such a net are placed along its routed path
 every 700 um, off the macros, rather than along its pin box.
+
+11 Metal-Only Change
+====================
+
+Revision 2 (Interface Specification, section 3.4) is made on the routed A0
+through the metal layers alone. The RTL change is a patch in ``eco/`` that
+make applies to a copy of the sources, so that the frozen RTL still rebuilds
+A0. The revision 2 copy is resynthesized only as the reference of the
+equivalence check and of the testbench.
+
+11.1 Patch
+----------
+
+The patch is a difference on the routed netlist that reuses its existing
+nets. ``scripts/metal_patch.py`` finds each reused net by its function on
+random simulation of the netlist (the 16 raw scale bits, the ``STATUS`` read
+select, the three terms of the write that clears ``singular``, the read data
+of bit 4 where ``hold_rdata[4]`` loads it, and the load of ``ID`` into
+``hrdata``), builds the patch from the cells of the spare mix and maps each
+gate onto the nearest free spare of its cluster. It simulates the patched
+next states of ``floor_hit``, ``hold_rdata[4]`` and ``hrdata[1:0]`` against
+their revision 2 functions before it writes ``eco/metal_patch.tcl``. The
+patch holds 45 gates and one flip-flop, given in the following table.
+
+===================================  =====  =========================================
+Function                             Gates  Cells
+===================================  =====  =========================================
+scale against raw scale              35     16 XOR2, 15 NAND2 and NOR2, 4 inverters
+``floor_hit`` set, clear and hold    5      4 NAND2, 1 OAI21
+``floor_hit``                        1      spare flip-flop, reset from the core reset
+``STATUS`` bit 4 read                2      1 inverter, 1 AOI21
+``ID`` bits 1:0                      3      1 inverter, 1 NOR2, 1 NAND2
+===================================  =====  =========================================
+
+11.2 Routing
+------------
+
+Only the nets whose pins changed are routed, on Metal2 and Metal3 for new
+nets and nets that lost a pin. No cell is added, removed, moved or resized,
+fill included, and the stage fails if one is. An antenna violation is mended
+by a spare diode of a nearby cluster or by the router's layer choice, never
+by a new cell. The frozen check of A1 keeps the base layers (every cell and
+fill cell in its place), the pins, the pin order, the outline and the
+TopMetal1 and TopVia1 masks.
+
+The router reroutes every net that gains a pin as a whole and moves
+neighbouring wires aside, so the metal and via masks from Metal1 to Metal5
+change. The base layers, TopVia1 and TopMetal1 do not.
