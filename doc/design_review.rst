@@ -61,3 +61,29 @@ SR-3   medium    The weight-table step and the update formats were           Tab
                  undefined, so software and the block could read them        ``upd_param`` Q8.16 with floor rounding and saturation,      update compared bit for bit with the model
                  differently and a large update could wrap.                  ``upd_scale`` U13.3, ``upd_residual`` the saturated mean.
 =====  ========  ==========================================================  ===========================================================  ==============================================
+
+4 Review of the spare-cell and metal-only change plan
+=====================================================
+
+The plan of release 1.2 (spare cells in the base, revision 2 through metal
+alone, the B-stepping ECO on it) was reviewed in the same way. Its findings
+are given in the following table.
+
+=====  ========  ==========================================================  ===========================================================  ==============================================
+Item   Severity  Failing case                                                Fix                                                          Covered by
+=====  ========  ==========================================================  ===========================================================  ==============================================
+ER-1   high      A spare flop left outside the tree must be wired to an      Every spare flop is clocked from an ungated leaf of its      ``make spare-report`` on A0 (leaf, clock port,
+                 existing leaf (nine sinks against the fanout limit of 8,    region and stitched into a chain with its data input        chain and position of each of the 54 spare
+                 or an enable behind a bank gate), and one outside the       tied, so that a change rewires only data and reset.         flops) and ``spare-report-fails``; the scan
+                 chains breaks full scan.                                                                                                 shift simulation on A1 in ``make checks``
+ER-2   high      Copying resynthesized fan-in cones needs well over a        The patch reuses the routed netlist's nets, found by        ``eco/metal_patch.tcl`` and its report (spares
+                 hundred gates of types that the spare mix lacks.            function: 45 gates and one flop; the status and AHB         used against those placed in each cluster);
+                                                                             clusters are sized from that count.                         sign-off ``equiv`` of A1 against revision 2
+ER-3   high      Antenna repair and refill add and move cells, which the     The change stage mends an antenna only with a spare diode   the stage's own cell comparison, sign-off
+                 metal-only frozen check refuses.                            or by the router's layers, and never touches fill.          ``antenna`` and ``frozen`` (base layers) on A1
+ER-4   medium    Once spares are added make no longer rebuilds L19, and a    A0 replaces L19 (Block Specification, section 10); make     ``make base-check`` before the change, and
+                 drifted base could pass, since the frozen check starts      compares the rebuilt A0 with ``eco/base.sha256`` before     ``base-check-fails`` on a base with one spare
+                 from the base that the same run built.                      the change runs.                                             cell moved
+ER-5   medium    Three sign-offs side by side put the deciding run at risk   At most two sign-offs side by side, each with three jobs,   the clean ``make signoff`` of release 1.2 and
+                 (the logic check failed after 3,341 s with two).            as in run R21; the clean run's time is recorded.            its time (README section 6)
+=====  ========  ==========================================================  ===========================================================  ==============================================
