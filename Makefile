@@ -201,19 +201,32 @@ early: $(BUILD)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.def
 
 # The whole sign-off runs once per layout, the timing groups between layouts.
-# Both databases are built first: the A-stepping one and the B-stepping ECO
-# on it. Each is signed off on its own configuration and checked by the
-# project's scripts, and every step runs even after a failure.
-# The two sign-offs run side by side, each with its own folder and log.
-signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.png $(BUILD_ECO)/6_final.gds
-	status=0; \
-	signoff run signoff/$(DESIGN).toml --out build/signoff-A -j 4 > build/signoff-A.log 2>&1 & first=$$!; \
-	signoff run signoff/$(DESIGN)_eco.toml --out build/signoff-B -j 4 > build/signoff-B.log 2>&1 & second=$$!; \
+# Three databases are built first: the revision 1 base A0, the revision 2
+# A-stepping A1 made from it through metal alone, and the B-stepping ECO on
+# A1. Each is signed off on its own configuration and checked by the
+# project's scripts, and every step runs even after a failure. At most two
+# sign-offs run side by side, each with three jobs, since the logic check
+# timed out with two side by side and other work on the machine (layout
+# L19). SIGNOFF_FLAGS passes --release or --record to each.
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS  ?= 3
+signoff_run = signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) --out build/signoff-$(2) -j $(SIGNOFF_JOBS) > build/signoff-$(2).log 2>&1
+
+signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.png $(BUILD_REV2)/6_final.gds $(BUILD_ECO)/6_final.gds rev2-synth
+	status=0; start=$$(date +%s); \
+	$(call signoff_run,$(DESIGN),A0) & first=$$!; \
+	$(call signoff_run,$(DESIGN)_rev2,A1) & second=$$!; \
 	wait $$first || status=1; \
+	$(call signoff_run,$(DESIGN)_eco,B) & third=$$!; \
 	wait $$second || status=1; \
-	tail -n 4 build/signoff-A.log build/signoff-B.log; \
+	wait $$third || status=1; \
+	tail -n 3 build/signoff-A0.log build/signoff-A1.log build/signoff-B.log; \
+	echo "sign-offs: $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	$(MAKE) worst-paths || status=1; \
+	$(MAKE) spare-report || status=1; \
+	$(MAKE) layer-changes || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) checks BUILD=$(BUILD_REV2) -o $(BUILD_REV2)/6_final.gds || status=1; \
 	STEPPING=B $(MAKE) checks BUILD=$(BUILD_ECO) -o $(BUILD_ECO)/6_final.gds || status=1; \
 	exit $$status
 
@@ -234,7 +247,8 @@ define WORST_PATHS
 endef
 
 worst-paths:
-	$(call WORST_PATHS,A,$(BUILD),build/signoff-A)
+	$(call WORST_PATHS,A,$(BUILD),build/signoff-A0)
+	$(call WORST_PATHS,A,$(BUILD_REV2),build/signoff-A1)
 	$(call WORST_PATHS,B,$(BUILD_ECO),build/signoff-B)
 
 signoff-timing: $(BUILD)/6_final.def
