@@ -142,7 +142,10 @@ ci:
 	    flow="$(MAKE) ci-flow" \
 	    floorplan-check-fails="$(MAKE) check-floorplan-fails" \
 	    equivalence-fails="$(MAKE) equivalence-fails" \
-	    early="signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_1_global_place.def --out $(BUILD)/signoff-early"
+	    early="signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_1_global_place.def --out $(BUILD)/signoff-early" \
+	    rev2-model="$(MAKE) rev2 && cd $(REV2) && $(PYTHON) -m pytest -q model" \
+	    rev2-function="$(MAKE) rev2 && signoff run signoff/$(DESIGN)_rev2.toml --only lock,design,bench,coverage --out $(BUILD)/signoff-ci-rev2" \
+	    rev2-equivalence="$(MAKE) rev2-equivalence rev2-equivalence-fails"
 
 # ----------------------------------------------------------------------------
 # Clock gate check
@@ -588,4 +591,4 @@ $(BUILD_REV2)/6_final.gds: $(BUILD_REV2)/6_final.def scripts/merge_gds.py
 # Masks that the change touched, against the base
 layer-changes: $(BUILD_REV2)/6_final.def
 	$(PYTHON) scripts/layer_changes.py $(BUILD)/6_final.def $(BUILD_REV2)/6_final.def \
-	    --hold TopVia1 TopMetal1 | tee $(BUILD_REV2)/layer_changes.txt
+	    --hold TopVia1 TopMetal1 --touched $(BUILD_REV2)/change/touched_nets.txt | tee $(BUILD_REV2)/layer_changes.txt

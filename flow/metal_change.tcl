@@ -212,6 +212,10 @@ foreach name [dict keys $patched_cells] {
     [$block findInst $name] setDoNotTouch 1
 }
 
+set names [open $work_dir/touched_nets.txt w]
+puts $names [join [lsort [dict keys $touched]] \n]
+close $names
+
 set summary [open $change_dir/6_change_summary.txt w]
 puts $summary "cells reconnected [dict size $patched_cells]"
 puts $summary "nets touched      [dict size $touched]"

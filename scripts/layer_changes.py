@@ -89,6 +89,7 @@ def main():
     parser.add_argument("base")
     parser.add_argument("changed")
     parser.add_argument("--hold", nargs="*", default=[])
+    parser.add_argument("--touched", help="file of the nets whose pins changed")
     arguments = parser.parse_args()
 
     base_cells, base_shapes, _ = read_def(arguments.base)
@@ -114,6 +115,10 @@ def main():
         print(f"{layer:<10} {len(per_layer[layer]):>12}")
     changed_nets = sorted({net for nets in per_layer.values() for net in nets})
     print(f"nets changed: {len(changed_nets)}")
+    if arguments.touched:
+        touched = {line.strip().replace("\\", "") for line in open(arguments.touched) if line.strip()}
+        moved_aside = [name for _, name in changed_nets if name.replace("\\", "") not in touched]
+        print(f"  of which {len(changed_nets) - len(moved_aside)} changed pins and {len(moved_aside)} were moved aside")
     for section, name in changed_nets:
         length = sum(new_lengths.get((section, name), {}).values())
         layers = " ".join(sorted(l for l in per_layer if (section, name) in per_layer[l]))
