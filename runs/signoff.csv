@@ -1,19 +1,19 @@
 name,figure,value
 aligner,bench_iteration_cycles,15075
-aligner,cell_area_um2,1.00221e+06
+aligner,cell_area_um2,999493
 aligner,core_area_um2,3.09159e+06
 aligner,die_area_um2,3.16982e+06
 aligner,die_aspect_ratio,1.48894
 aligner,excepted_endpoints,324
 aligner,exceptions,16
-aligner,hold_slack_ns,0.113405
+aligner,hold_slack_ns,0.085364
 aligner,max_delays_ns,61.195
 aligner,period_ns,8.695
-aligner,power_mw,53.9947
-aligner,setup_slack_ns,0.99846
+aligner,power_mw,54.3705
+aligner,setup_slack_ns,0.869153
 aligner,synth_cells,48513
-aligner,timed_endpoints,38788
-aligner,wire_length_um,4.67466e+06
+aligner,timed_endpoints,38896
+aligner,wire_length_um,4.67978e+06
 aligner_eco,bench_iteration_cycles,15075
 aligner_eco,cell_area_um2,1.00247e+06
 aligner_eco,cells_moved_pct,0
