@@ -196,6 +196,22 @@ if {[check_antennas -report_file $work_dir/antenna_final.rpt] != 0} {
 }
 
 # ----------------------------------------------------------------------------
+# Slew of the changed nets
+# ----------------------------------------------------------------------------
+# A long branch on a weak driver breaks the slew limit, which only a spare
+# buffer could mend, so the stage stops there.
+extract_parasitics -for_timing {*}$extract_args
+report_check_types -max_slew -violators > $work_dir/slew.rpt
+set slew_over 0
+set file [open $work_dir/slew.rpt]
+while {[gets $file line] >= 0} {
+    if {[regexp {^\s*\S+\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s*\(VIOLATED\)} $line]} { incr slew_over }
+}
+close $file
+puts "metal change: $slew_over pins over the slew limit"
+if {$slew_over} { error "$slew_over pins over the slew limit, see $work_dir/slew.rpt" }
+
+# ----------------------------------------------------------------------------
 # Base layers kept
 # ----------------------------------------------------------------------------
 set now_count 0

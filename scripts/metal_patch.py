@@ -110,6 +110,12 @@ class Netlist:
     def q(self, pattern):
         return self.cells[self.register(pattern)][1]["Q"]
 
+    def inverted(self, pattern):
+        """A register that resets to 1 on a cell that only resets to 0 holds
+        its complement."""
+        name = self.register(pattern)
+        return bool(re.search(r"\$_DFFE?_[PN][PN]1", name)) and "SET_B" not in self.cells[name][1]
+
     def d(self, pattern):
         return self.cells[self.register(pattern)][1]["D"]
 
@@ -215,7 +221,7 @@ def one(found, what):
 # ----------------------------------------------------------------------------
 # Existing nets of the patch
 # ----------------------------------------------------------------------------
-def find_nets(netlist):
+def find_nets(netlist, near):
     nets = {}
     inverse = lambda value: (~value) & MASK
 
@@ -232,11 +238,12 @@ def find_nets(netlist):
         simulation.force(netlist.q(r"u_median_scale\.product\[%d\]\$" % bit), bits(products, bit))
     raw = [((product + 256) >> 9) & 0xFFFF for product in products]
     nets["scale_work"] = [netlist.q(r"u_median_scale\.scale_work\[%d\]\$" % bit) for bit in range(16)]
+    nets["scale_work_inverted"] = [netlist.inverted(r"u_median_scale\.scale_work\[%d\]\$" % bit) for bit in range(16)]
     nets["raw"] = []
     for bit in range(16):
         cone = netlist.cone(netlist.d(r"u_median_scale\.scale_work\[%d\]\$" % bit), 12)
-        nets["raw"].append(one(matches(netlist, simulation, cone, bits(raw, bit), set(nets["scale_work"])),
-                               f"raw scale bit {bit}"))
+        found = matches(netlist, simulation, cone, bits(raw, bit), set(nets["scale_work"]))
+        nets["raw"].append(one(sorted(found, key=lambda item: near(item[0])), f"raw scale bit {bit}"))
     nets["finish"] = netlist.q(r"u_median_scale\.finish\$")
 
     # STATUS read select and the terms of the write that clears singular
@@ -362,6 +369,7 @@ def build_patch(nets):
     signals = []
     for bit in range(16):
         raw, inverted = nets["raw"][bit]
+        inverted ^= nets["scale_work_inverted"][bit]
         out = patch.gate("sg13g2_xor2_1", {"A": nets["scale_work"][bit], "B": raw}, "status", f"floor_xor_{bit}")
         signals.append((out, "equal" if inverted else "differ"))
 
@@ -491,7 +499,10 @@ def check_patch(netlist, nets, patch, flop_q, flop_d, rewires, report):
         raw = [((p + 256) >> 9) & 0xFFFF for p in products]
         differ = 0
         for bit in range(16):
-            differ |= old.get(nets["scale_work"][bit]) ^ bits(raw, bit)
+            stored = old.get(nets["scale_work"][bit])
+            if nets["scale_work_inverted"][bit]:
+                stored = inverse(stored)
+            differ |= stored ^ bits(raw, bit)
         value = [old.get(n) for n in address]
         status = MASK
         for bit in range(8):
@@ -608,7 +619,20 @@ def main():
     netlist_path, def_path, out_path, report_path = sys.argv[1:5]
     netlist = Netlist(read_netlist(netlist_path), read_functions())
     locations = read_locations(def_path)
-    nets = find_nets(netlist)
+
+    # Of equal nets, the one with a pin nearest the scale registers, so that
+    # the new branch stays short
+    scale_target = None
+    def near(net):
+        nonlocal scale_target
+        if scale_target is None:
+            points = [locations[netlist.register(r"u_median_scale\.scale_work\[%d\]\$" % b)] for b in range(16)]
+            scale_target = (sum(p[0] for p in points) / 16, sum(p[1] for p in points) / 16)
+        pins = [netlist.driver[net][0]] if net in netlist.driver else []
+        pins += [name for name, _ in netlist.loads.get(net, [])]
+        return min((locations[n][0] - scale_target[0]) ** 2 + (locations[n][1] - scale_target[1]) ** 2
+                   for n in pins if n in locations)
+    nets = find_nets(netlist, near)
     patch, flop, next_state, rewires = build_patch(nets)
     spares = free_spares(netlist, locations)
 
@@ -701,7 +725,8 @@ def main():
     summary.append("")
     summary.append("existing nets reused:")
     for bit, (net, inverted) in enumerate(nets["raw"]):
-        summary.append(f"  raw scale bit {bit:<2}          {net}{' (inverted)' if inverted else ''}")
+        stored = " (register holds its complement)" if nets["scale_work_inverted"][bit] else ""
+        summary.append(f"  raw scale bit {bit:<2}          {net}{' (inverted)' if inverted else ''}{stored}")
     summary.append(f"  STATUS read select       {nets['select'][0]}")
     summary.append(f"  clear terms of singular  {' '.join(nets['clear_terms'])}")
     summary.append(f"  read data bit 4          {nets['rdata4_net']} at {nets['rdata4_gate']}/{nets['rdata4_pin']}"
