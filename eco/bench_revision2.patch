@@ -232,7 +232,7 @@
      // Template load
      $display("core reset in template load");
      fork
-@@ -1922,6 +1996,432 @@
+@@ -1922,6 +1996,435 @@
    endtask
  
    // ==========================================================================
@@ -410,11 +410,13 @@
 +  endtask
 +
 +  task automatic floor_trial_setup(input bit enable);
++    #(random_range(1, 8000) / 1000.0);
 +    core_reset_pulse(5.0 * core_period);
 +    write_after_core_reset(ADDR_LAMBDA, 32'h0);
 +    reg_expect(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after a core reset");
 +    write_scale_floor(16'hFFFF);
 +    wait_tpl_ready();
++    #1.0;
 +    load_template(0);
 +    if (enable)
 +      reg_write(ADDR_CTRL, 32'h1);
@@ -656,6 +658,7 @@
 +    floor_trial_status(1'b1, "STATUS after a floor_hit clear in the core cycle in which SCALE is written");
 +
 +    // Core reset with the flag set
++    #(random_range(1, 8000) / 1000.0);
 +    core_reset_pulse(5.0 * core_period);
 +    write_after_core_reset(ADDR_LAMBDA, 32'h0);
 +    reg_expect(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after a core reset with floor_hit set");
@@ -665,7 +668,7 @@
    // Watchdog and test selection
    // ==========================================================================
    initial begin
-@@ -1947,6 +2447,11 @@
+@@ -1947,6 +2450,11 @@
        "core_reset":   test_core_reset();
        "ahb_reset":    test_ahb_reset();
        "both_resets":  test_both_resets();
