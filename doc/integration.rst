@@ -11,8 +11,9 @@ and about 48,500 standard cells, and runs its core at 115 MHz and its AHB-Lite
 slave at 80 MHz. Its function is given in the Block Specification, and its
 ports, registers and reset behaviour in the Interface Specification.
 
-The block is handed over as two routed databases, the A-stepping and the
-B-stepping of section 9, each with its GDS and the views of section 8. Both
+The block is handed over as two routed databases of revision 2, the
+A-stepping and the B-stepping of section 9, each with its GDS and the views
+of section 8. Both
 have the same outline, pins and supply straps, so the chip's floorplan serves
 either. The block is not yet signed off, and the README gives its status.
 
@@ -166,22 +167,22 @@ of the block as a sink with that insertion delay, so that the warper's and the
 bus's registers are clocked together with the block's. The SRAMs are clocked
 about 0.5 ns ahead of the registers at the slow corner, and are not counted
 in these means. The mean arrivals are given in the
-following table. They are those of the routed A database (layout L19) as the
-view check of section 8 reads them, with no driving cell at the clock ports.
+following table. They are those of the A-stepping database A1 as the view
+check of section 8 reads them, with no driving cell at the clock ports.
 
 =========  ============  ==================
 Corner     Clock         Mean arrival (ns)
 =========  ============  ==================
-slow       ``core_clk``  1.968
-slow       ``ahb_clk``   0.487
-typical    ``core_clk``  1.243
-typical    ``ahb_clk``   0.313
-fast       ``core_clk``  0.829
-fast       ``ahb_clk``   0.215
+slow       ``core_clk``  1.870
+slow       ``ahb_clk``   0.466
+typical    ``core_clk``  1.185
+typical    ``ahb_clk``   0.302
+fast       ``core_clk``  0.795
+fast       ``ahb_clk``   0.211
 =========  ============  ==================
 
-The ECO of the B-stepping keeps the clock tree, so the same figures apply to
-both databases.
+The change from A0 to A1 and the ECO of the B-stepping both keep the clock
+tree, so the same figures apply to every database.
 
 5.3 Resets
 ----------
@@ -430,24 +431,23 @@ The clock ports are judged through the arcs of the other ports, and the
 functional setup of ``core_rst_n`` is left out for the reason given in
 section 8.3. In the shift mode both resets are held, which leaves 846 checks.
 
-The views of layout L19 (A database) passed both checks. The model results
+The views of A1 passed both checks. The model results
 are given in the following table, where a negative difference means that the
 model gives less slack than the block.
 
 =========  =====  ======  ==========================  ==============================  ======
 Corner     Mode   Checks  Worst setup difference      Worst hold difference           Result
 =========  =====  ======  ==========================  ==============================  ======
-slow       func   848     -6.0 ps (``scan_out[6]``)   -4.0 ps (``scan_out[6]``)       pass
-slow       shift  846     -6.0 ps (``scan_out[6]``)   -4.1 ps (``scan_out[6]``)       pass
-typical    func   848     -2.7 ps (``haddr[6]``)      -3.0 ps (``scan_out[6]``)       pass
-typical    shift  846     -2.7 ps (``haddr[6]``)      -3.0 ps (``scan_out[6]``)       pass
-fast       func   848     -2.5 ps (``haddr[6]``)      -1.9 ps (``scan_out[6]``)       pass
-fast       shift  846     -2.5 ps (``haddr[6]``)      -1.9 ps (``scan_out[6]``)       pass
+slow       func   848     -6.2 ps (``scan_out[6]``)   -4.1 ps (``scan_out[6]``)       pass
+slow       shift  846     -6.2 ps (``scan_out[6]``)   -4.0 ps (``scan_out[6]``)       pass
+typical    func   848     -2.3 ps (``haddr[3]``)      -1.7 ps (``scan_out[0]``)       pass
+typical    shift  846     -2.3 ps (``haddr[3]``)      -1.7 ps (``scan_out[0]``)       pass
+fast       func   848     -2.5 ps (``haddr[3]``)      -1.0 ps (``upd_scale[4]``)      pass
+fast       shift  846     -2.5 ps (``haddr[3]``)      -0.9 ps (``upd_scale[4]``)      pass
 =========  =====  ======  ==========================  ==============================  ======
 
-The views of the B database of layout L19, built with ``STEPPING=B``, passed
-both checks as well, with the same worst difference of -6.0 ps at the slow
-corner.
+The views of B, built with ``STEPPING=B``, passed both checks as well, with
+a worst difference of -6.1 ps at the slow corner.
 
 ``make views-check-fails`` shows each check failing on a bad input. An
 abstract with a TopMetal2 obstruction and one with ``smp_data[0]`` moved to
@@ -462,41 +462,50 @@ leaves ``ahb_rst_n`` untimed.
 The models cover the functional and scan shift modes. No capture mode is
 modelled, as none is timed (section 7). The read-back compares each model
 with the layout tool's timing of the block, not with sign-off's. The figures
-of this section come from the views of layout L19, and the views of the B
-database are written and checked by the same targets.
+of this section come from the views of A1, and the views of B are written and
+checked by the same targets.
 
 9 A and B databases
 ===================
 
-Both databases are delivered. The A-stepping tapes out on the base rules. The
-B-stepping follows fast-corner correlation on the previous camera SoC and is
-an ECO script on the routed A database, with the RTL unchanged. The two differ
-in the limits and folders given in the following table.
+Both steppings are delivered, each as revision 2 of the design (Interface
+Specification, section 3.4). The A-stepping tapes out on the base rules. It
+is database A1, made from the base A0 (revision 1 with spare cells) by a
+change in the metal layers alone, so that A0 and A1 share every base layer.
+The B-stepping follows fast-corner correlation on the previous camera SoC
+and is an ECO script on A1, with the revision 2 RTL unchanged. The databases
+differ in the limits and folders given in the following table.
 
-=========================  ===========================  ==============================================
-Item                       A-stepping                   B-stepping
-=========================  ===========================  ==============================================
-Hold uncertainty           40 ps                        60 ps
-Setup uncertainty          250 ps                       250 ps
-Max data transition        1.0 ns                       0.75 ns
-Database folder            ``build/aligner``            ``build/aligner_eco``
-Build                      ``make gds``                 ``make eco``
-Views                      ``make views``               ``make views BUILD=build/aligner_eco
-                                                        STEPPING=B``
-Sign-off configuration     ``signoff/aligner.toml``     ``signoff/aligner_eco.toml``
-=========================  ===========================  ==============================================
+=========================  ===========================  ============================  ==============================================
+Item                       A0 (base, revision 1)        A1 (A-stepping)               B (B-stepping)
+=========================  ===========================  ============================  ==============================================
+Hold uncertainty           40 ps                        40 ps                         60 ps
+Setup uncertainty          250 ps                       250 ps                        250 ps
+Max data transition        1.0 ns                       1.0 ns                        0.75 ns
+``ID``                     0x414C4701                   0x414C4702                    0x414C4702
+Database folder            ``build/aligner``            ``build/aligner_rev2``        ``build/aligner_eco``
+Build                      ``make gds``                 ``make change``               ``make eco``
+Views                      ``make views``               ``make views                  ``make views BUILD=build/aligner_eco
+                                                        BUILD=build/aligner_rev2``    STEPPING=B``
+Sign-off configuration     ``signoff/aligner.toml``     ``signoff/aligner_rev2.toml`` ``signoff/aligner_eco.toml``
+=========================  ===========================  ============================  ==============================================
 
-The ECO adds and resizes cells and moves at most 2% of the instances. The
-clock tree, macros, pins, supply grid and outline of the A database are
-frozen, and the B-stepping's sign-off compares the clock tree, pins, outline
-and TopMetal1 straps with the A database. The abstract and the pins are
-therefore the same for both databases, and the chip needs no floorplan change
-between them. The netlists, parasitics and timing models differ, and must be
-taken from the database of the stepping being built.
+A0 is not delivered. It is the base that both steppings are made from, and
+its checksum is committed (``eco/base.sha256``), so that make refuses to
+make A1 from a base that differs from the signed-off one. The change to A1
+reconnects spare cells and reroutes only the changed nets, and keeps every
+cell, fill cell, pin and the TopMetal1 straps of A0. The ECO to B adds cells
+and may move at most 2% of the instances. The clock tree, macros, pins,
+supply grid and outline of A1 are frozen in B, and the B-stepping's sign-off
+compares the clock tree, pins, outline and TopMetal1 straps with A1. The
+abstract and the pins are therefore the same for all three databases, and
+the chip needs no floorplan change between them. The netlists, parasitics
+and timing models differ, and must be taken from the database of the
+stepping being built.
 
-Both steppings read the same constraint files, and ``STEPPING`` selects the
+All databases read the same constraint files, and ``STEPPING`` selects the
 hold uncertainty and the transition limit (``A`` when it is not set). The
-views of the B database therefore carry 60 ps and 0.75 ns in their SDC, from
-which their models are written. The ECO netlist must be proved equivalent to
-the RTL (``make equivalence-eco``) and signed off on its configuration with
-the limits above (``make signoff-eco``).
+views of B therefore carry 60 ps and 0.75 ns in their SDC, from which their
+models are written. A1 and B are proved equivalent to the revision 2 RTL by
+sign-off's equivalence check against the revision 2 netlist
+(``make rev2-synth``) and its logic check against the revision 2 RTL.
