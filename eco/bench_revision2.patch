@@ -1,6 +1,7 @@
 # ============================================================================
 # bench_revision2.patch : revision 2 testbench, STATUS.floor_hit and ID
 # ============================================================================
+
 --- a/tb/aligner_tb.sv
 +++ b/tb/aligner_tb.sv
 @@ -31,14 +31,15 @@
@@ -232,7 +233,7 @@
      // Template load
      $display("core reset in template load");
      fork
-@@ -1922,6 +1996,435 @@
+@@ -1922,6 +1996,443 @@
    endtask
  
    // ==========================================================================
@@ -302,6 +303,14 @@
 +    reg_expect(ADDR_STATUS, STATUS_FULL | sticky_status(), 32'hFFFF_FFFF, {"STATUS after ", what});
 +  endtask
 +
++  // Stream starts and resets stay clear of the core edge, so that no bench
++  // process sees them at the edge itself.
++  task automatic core_reset_in_cycle();
++    @(posedge core_clk);
++    #(random_range(1000, 7000) / 1000.0);
++    core_reset_pulse(5.0 * core_period);
++  endtask
++
 +  task automatic test_floor_hit();
 +    logic [15:0] raw;
 +    check_updates     = 1'b1;
@@ -342,8 +351,7 @@
 +      send_samples(0, 0, 1'b0);
 +      begin
 +        wait_iteration_cycle(random_range(1, 2040));
-+        #(random_range(1, 8000) / 1000.0);
-+        core_reset_pulse(5.0 * core_period);
++        core_reset_in_cycle();
 +      end
 +    join
 +    write_after_core_reset(ADDR_LAMBDA, 32'h0);
@@ -410,13 +418,12 @@
 +  endtask
 +
 +  task automatic floor_trial_setup(input bit enable);
-+    #(random_range(1, 8000) / 1000.0);
-+    core_reset_pulse(5.0 * core_period);
++    core_reset_in_cycle();
 +    write_after_core_reset(ADDR_LAMBDA, 32'h0);
 +    reg_expect(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after a core reset");
 +    write_scale_floor(16'hFFFF);
 +    wait_tpl_ready();
-+    #1.0;
++    #(core_period / 4.0);
 +    load_template(0);
 +    if (enable)
 +      reg_write(ADDR_CTRL, 32'h1);
@@ -434,9 +441,9 @@
 +    endcase
 +  endtask
 +
-+  // Samples raised at a core edge chosen so that an AHB edge lies at offset
-+  // from the edge that will take the first sample, and one access with its
-+  // address phase from that AHB edge
++  // Samples raised in the cycle after a core edge chosen so that an AHB edge
++  // lies at offset from the edge that will take the first sample, and one
++  // access with its address phase from that AHB edge
 +  task automatic placed_trial(input int kind, input real offset, output real placed,
 +                              output logic [31:0] data);
 +    realtime raise;
@@ -468,6 +475,7 @@
 +      begin
 +        while ($realtime < raise - 0.001)
 +          @(posedge core_clk);
++        #(core_period / 4.0);
 +        start_samples(0, 0, 1'b0);
 +      end
 +      begin
@@ -495,6 +503,7 @@
 +    real     error;
 +    int      tag;
 +    floor_trial_setup(1'b0);
++    #(core_period / 4.0);
 +    start_samples(0, 0, 1'b0);
 +    wait_core(8);
 +    middle = (write_high - write_low < 2.0 * core_edge_period) ? (write_low + write_high) / 2.0 : 0.0;
@@ -554,6 +563,7 @@
 +    fork
 +      begin
 +        wait_core(30);
++        #(core_period / 4.0);
 +        start_samples(0, 0, 1'b0);
 +      end
 +      for (int polls = 0; !found && polls < 100; polls++) begin
@@ -658,8 +668,7 @@
 +    floor_trial_status(1'b1, "STATUS after a floor_hit clear in the core cycle in which SCALE is written");
 +
 +    // Core reset with the flag set
-+    #(random_range(1, 8000) / 1000.0);
-+    core_reset_pulse(5.0 * core_period);
++    core_reset_in_cycle();
 +    write_after_core_reset(ADDR_LAMBDA, 32'h0);
 +    reg_expect(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after a core reset with floor_hit set");
 +  endtask
@@ -668,7 +677,7 @@
    // Watchdog and test selection
    // ==========================================================================
    initial begin
-@@ -1947,6 +2450,11 @@
+@@ -1947,6 +2458,11 @@
        "core_reset":   test_core_reset();
        "ahb_reset":    test_ahb_reset();
        "both_resets":  test_both_resets();

@@ -5,10 +5,11 @@ include = "signoff/aligner_eco.limits.toml"
 design  = "build/rev2/design.json"
 name    = "aligner_eco"
 
-# The logic check left the 16 SRAM clock pins unmatched with both sign-offs
-# side by side on layout L19 (3,341 s) and passed alone on the same layout
-# in 413 s, so every time-out of the tools is doubled.
-patience = 2
+# The logic check against the RTL left the 16 SRAM clock pins unmatched with
+# two sign-offs side by side (3,341 s on layout L19, 4,141 s on A1 with two
+# time-outs doubled) and passed alone on the same layouts, so every time-out
+# of the tools is tripled.
+patience = 3
 
 # ---- Build folders ----
 # The routed revision 2 A-stepping database and the ECO's own (-D

@@ -5,8 +5,11 @@ include = "signoff/aligner.limits.toml"
 design  = "build/rev2/design.json"
 name    = "aligner_rev2"
 
-# Every time-out of the tools is doubled, as for the base.
-patience = 2
+# The logic check against the RTL left the 16 SRAM clock pins unmatched with
+# two sign-offs side by side (3,341 s on layout L19, 4,141 s on A1 with two
+# time-outs doubled) and passed alone on the same layouts, so every time-out
+# of the tools is tripled.
+patience = 3
 
 # ---- Build folders ----
 # The routed revision 1 base and the database of the metal-only change
