@@ -101,3 +101,48 @@ the slow corner with that flip-flop in use, and the clock-pin slew. The views
 of A1 (``make views views-check views-check-fails BUILD=build/aligner_rev2``)
 pass, the shift models included, with the worst model difference -6.2 ps at
 the slow corner (``scan_out[6]``).
+
+Sign-off
+========
+
+Every check passed but the logic check against the revision 2 RTL, which
+ran side by side with run R24 and left the 16 SRAM clock pins unmatched, as
+on layout L19 in run R19::
+
+    PASS  frozen       6 of 6 items passed
+        base_layers 0 changes; pins, pin_order, outline, layer/TopMetal1, layer/TopVia1 0 changes
+    PASS  equiv        6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  electrical   19 of 19 items passed
+        worst slew, slow: spare_status_nand2_1_4/B 0.8203 ns (at most 1)
+    FAIL  rtl          4 of 6 items passed, 4141 s
+        error registers: 497 of 7608 registers' next states are undecided, with differences elsewhere: ...
+        fail macros: 16 of 3008 macro inputs differ from the RTL: g_record[3].u_lo.u_macro/A_CLK, ...
+    SIGNOFF FAIL aligner_rev2 (not signed off): 29 passed; failed: rtl; not applicable: rebuilt, levels, faults, record
+
+The configurations now triple every tool's time-out, and the check is run
+again alone on the same DEF (below). The release run of ``make signoff``
+judges it again.
+
+The figures of A1 equal A0's (run R22) but for the wire: setup +0.869 ns,
+hold +0.264 / +0.157 / +0.085 ns (slow / typical / fast), IR drop 0.150%,
+power 54.37 mW, cell area 999,493 um2, register skew 0.147 ns by sign-off's
+count. Mutants: 29 of 30 and 17 of 20, with survivors 7, 90, 91 and 92 as in
+revision 1. Coverage of the revision 2 RTL: 99.04% of lines, 96.48% of
+branches.
+
+The slack of the paths that the change made, on sign-off's parasitics
+(``scripts/change_paths.tcl``), is given in the following table.
+
+==============================  ===========  ==========  ===========  ==========
+Endpoint                        Setup, slow  Hold, slow  Setup, fast  Hold, fast
+==============================  ===========  ==========  ===========  ==========
+``floor_hit`` (spare flop) D    +2.815       +0.943      +6.253       +0.339
+``hold_rdata[4]`` D             +2.211       +0.731      +6.132       +0.268
+``hrdata[0]`` D                 +9.474       +0.970      +11.356      +0.326
+``hrdata[1]`` D                 +9.817       +0.854      +11.490      +0.289
+==============================  ===========  ==========  ===========  ==========
+
+The paths from ``floor_hit`` have +6.594 ns of setup slack at the slow
+corner (into ``hold_rdata[4]``) and +0.275 ns of hold slack at the fast
+corner (its scan output).
