@@ -31,6 +31,9 @@ R18    clock tree, crossings L15-19  14d63f4   n/a       n/a       n/a        2,
 R19    routed L19, whole sign-off    14d63f4   0.998     0         0.113      2,253     0      1,002,210
 R20    B ECO on L19, whole sign-off  14d63f4   0.999     0         0.094      n/a       0      1,002,465
 R21    release bars, A and B, L19    a2566a9   0.998     0         0.113      n/a       0      1,002,210
+R22    A0 (L20, spares), whole       9a39c46   0.869     0         0.085      2,086     0      999,493
+R23    A1 metal change, whole        bbe6440   0.869     0         0.085      n/a       0      999,493
+R24    B ECO on A1, whole            bbe6440   0.869     0         0.071      n/a       0      1,000,177
 =====  ============================  ========  ========  ========  =========  ========  =====  ==========
 
 Runs are numbered R01 upwards and layouts L1 upwards, so that a run names
@@ -44,7 +47,9 @@ DRC counts the kit deck's markers. R16's and R21's figures are those of the
 A database, and the B database's equal those of R15 and R20. The hold
 figures of R10, R15 and R20 are at the B-stepping's 60 ps of uncertainty,
 all others at 40 ps. R19 and R20 failed only the logic check, which passed
-alone on the same layout and in R21.
+alone on the same layout and in R21. R23 failed only the logic check, run
+side by side with R24. Layout L20 is the base A0 of release 1.2, and A1 and
+B are made from it without placing a cell of A0 anew.
 R07's area is the cell
 area that the hold-buffer check read on layout L3, whose netlist L4 changes
 only by its slew repair. R01's slack is the synthesis estimate with ideal
