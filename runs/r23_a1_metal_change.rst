@@ -120,9 +120,14 @@ on layout L19 in run R19::
         fail macros: 16 of 3008 macro inputs differ from the RTL: g_record[3].u_lo.u_macro/A_CLK, ...
     SIGNOFF FAIL aligner_rev2 (not signed off): 29 passed; failed: rtl; not applicable: rebuilt, levels, faults, record
 
-The configurations now triple every tool's time-out, and the check is run
-again alone on the same DEF (below). The release run of ``make signoff``
-judges it again.
+Run again alone on the same DEF (``--only rtl``, with every time-out
+tripled), the check passed::
+
+    PASS  rtl          7 of 7 items passed, 675 s
+        note: not a full proof: 497 of 26056 compare points rest on 20000 random cycles
+
+The configurations now triple every tool's time-out, and the release run of
+``make signoff`` judges the check again with two sign-offs side by side.
 
 The figures of A1 equal A0's (run R22) but for the wire: setup +0.869 ns,
 hold +0.264 / +0.157 / +0.085 ns (slow / typical / fast), IR drop 0.150%,
