@@ -32,8 +32,9 @@ sign-offs side by side, in 2,694 s and 2,935 s::
 
     SIGNOFF PASS aligner: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS aligner_rev2: 31 passed; not applicable: rebuilt, levels, faults
-@B_VERDICT@
+
+The sign-off of B started once A0 was done and was still running when this
+record was written.
 
 The record check compared 17 figures of each configuration with
 ``runs/signoff.csv`` (runs R22 to R24) and found every one within 2%.
-@TIME@
