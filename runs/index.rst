@@ -34,6 +34,7 @@ R21    release bars, A and B, L19    a2566a9   0.998     0         0.113      n/
 R22    A0 (L20, spares), whole       9a39c46   0.869     0         0.085      2,086     0      999,493
 R23    A1 metal change, whole        bbe6440   0.869     0         0.085      n/a       0      999,493
 R24    B ECO on A1, whole            bbe6440   0.869     0         0.071      n/a       0      1,000,177
+R25    release bars, A0, A1 and B    5a1399a   0.869     0         0.085      n/a       0      999,493
 =====  ============================  ========  ========  ========  =========  ========  =====  ==========
 
 Runs are numbered R01 upwards and layouts L1 upwards, so that a run names
@@ -43,8 +44,9 @@ compare. R11's layout came from commit dda9cab with Metal5 closed over the
 record banks for the global router, which was never committed (see its
 record). Layouts L12 and L13 are described in the record of R14.
 
-DRC counts the kit deck's markers. R16's and R21's figures are those of the
-A database, and the B database's equal those of R15 and R20. The hold
+DRC counts the kit deck's markers. R16's, R21's and R25's figures are those
+of the A database (R25: A0 and A1), and the B database's equal those of R15,
+R20 and R24. The hold
 figures of R10, R15 and R20 are at the B-stepping's 60 ps of uncertainty,
 all others at 40 ps. R19 and R20 failed only the logic check, which passed
 alone on the same layout and in R21. R23 failed only the logic check, run
