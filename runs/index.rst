@@ -47,7 +47,7 @@ record). Layouts L12 and L13 are described in the record of R14.
 DRC counts the kit deck's markers. R16's, R21's and R25's figures are those
 of the A database (R25: A0 and A1), and the B database's equal those of R15,
 R20 and R24. The hold
-figures of R10, R15 and R20 are at the B-stepping's 60 ps of uncertainty,
+figures of R10, R15, R20 and R24 are at the B-stepping's 60 ps of uncertainty,
 all others at 40 ps. R19 and R20 failed only the logic check, which passed
 alone on the same layout and in R21. R23 failed only the logic check, run
 side by side with R24. Layout L20 is the base A0 of release 1.2, and A1 and
