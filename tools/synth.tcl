@@ -41,6 +41,23 @@ set_keep_registers
 set_design_rules -same_polarity -no_loops
 
 # ----------------------------------------------------------------------------
+# Clock gates on register enables
+# ----------------------------------------------------------------------------
+# Enables become the kit's clock gate with a test pin, chosen from the
+# enables' structure alone (no activity is read). At most 8 bits stand
+# behind one gate, the fanout limit; the layout puts a buffer between each
+# gate and its registers. At least 3 bits, since a gate and its buffer
+# (45.4 um2) cost more than the multiplexers of two bits (36.3 um2).
+# Kept on their multiplexers: the reset synchronizers and the other
+# synchronizers, the AHB-to-core bridge, and the registers that the
+# revision 2 metal patch finds by their input cones and loads.
+set gated_cell sg13g2_slgcp_1
+set_clock_gating -cells $gated_cell -min_bits 3 -max_bits 8 \
+    -except {u_core_reset.* u_ahb_regs.u_slave.u_core_reset_sync.* u_ahb_regs.u_slave.u_core_up_sync.*
+             u_ahb_regs.u_slave.u_ack_sync.* u_ahb_regs.u_bridge.* u_ahb_regs.u_registers.singular
+             u_ahb_regs.u_slave.hrdata* u_median_scale.scale_work*}
+
+# ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
 set sources {}
@@ -60,6 +77,9 @@ read_sdc -read_dir /opt/signoff $sdc
 # ----------------------------------------------------------------------------
 synthesize -stages $out_dir/stages
 write_netlist $out_dir/1_synth.v
+# Hints of the gated registers for the equivalence job, stages included.
+write_hints $out_dir/hints
+write_register_record $out_dir/1_synth_registers.tsv
 report_results              > $out_dir/synth_results.txt
 report_cell_usage           > $out_dir/synth_cells.txt
 report_design_area          > $out_dir/synth_area.txt

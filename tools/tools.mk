@@ -13,13 +13,13 @@ EQUIV_REF      = gatesyn ref --threads $(THREADS) --top aligner \
 KIT_LIBS       = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                  $(foreach m,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
 
-# $(1) real folder of the check, $(2) netlist, $(3) synthesis stages,
+# $(1) real folder of the check, $(2) netlist, $(3) synthesis hints (stages included),
 # $(4) RTL files if not those of FILE_LIST
 define EQUIV_SETUP
 	rm -rf $(1) && mkdir -p $(1)/in
 	$(EQUIV_REF) -o $(1)/in/ref.v $(if $(4),$(4),$(RTL))
 	$(PYTHON) scripts/drop_port.py scan_out $(2) > $(1)/in/net.v
-	cp -r $(3) $(1)/in/stages
+	cp -r $(3) $(1)/in/hints
 	sed "s|LIBERTY_FILES|$(foreach l,$(KIT_LIBS),'$(l)',)|; s|,\]|]|" tools/eqcheck.yaml > $(1)/job.yaml
 endef
 
