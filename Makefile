@@ -19,7 +19,7 @@ PYTHON      ?= python3
 include tools/tools.mk
 
 RTL         := $(shell sed -e 's/[\#/][\#/].*//' -e '/^\s*$$/d' $(FILE_LIST) 2>/dev/null)
-SDC         := constraints/aligner.sdc constraints/func.sdc constraints/shift.sdc
+SDC         := constraints/aligner.sdc constraints/func.sdc constraints/shift.sdc constraints/synth.sdc
 SETUP       := flow/setup.tcl
 SETTINGS    := $(SETUP) flow/parasitics.tcl flow/rc.tcl
 
@@ -47,8 +47,8 @@ endef
 $(eval $(call stamp,synth,,$(FILE_LIST) $(RTL) tools/synth.tcl $(SDC)))
 $(eval $(call stamp,floorplan,$(BUILD)/1_synth.v,$(BUILD)/1_synth.v $(SETTINGS) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(SDC)))
 $(eval $(call stamp,global_place,$(BUILD)/2_floorplan.odb,$(BUILD)/2_floorplan.odb $(SETTINGS) flow/global_place.tcl flow/bank_crossings.tcl flow/spare_cells.tcl flow/scan_stitch.tcl $(SDC)))
-$(eval $(call stamp,place,$(BUILD)/3_1_global_place.odb,$(BUILD)/3_1_global_place.odb $(SETTINGS) flow/detail_place.tcl $(SDC)))
-$(eval $(call stamp,cts,$(BUILD)/3_place.odb,$(BUILD)/3_place.odb $(SETTINGS) flow/cts.tcl flow/macro_tap.tcl flow/clock_distance.tcl flow/hold_shift.tcl $(SDC)))
+$(eval $(call stamp,place,$(BUILD)/3_1_global_place.odb,$(BUILD)/3_1_global_place.odb $(SETTINGS) flow/detail_place.tcl flow/tie_share.tcl $(SDC)))
+$(eval $(call stamp,cts,$(BUILD)/3_place.odb,$(BUILD)/3_place.odb $(SETTINGS) flow/cts.tcl flow/gated_buffers.tcl flow/macro_tap.tcl flow/clock_distance.tcl flow/hold_shift.tcl $(SDC)))
 $(eval $(call stamp,route,$(BUILD)/4_cts.odb,$(BUILD)/4_cts.odb $(SETTINGS) flow/route.tcl $(SDC)))
 $(eval $(call stamp,repair,$(BUILD)/5_route.odb,$(BUILD)/5_route.odb $(SETTINGS) flow/routed_repair.tcl flow/clock_balance.tcl flow/macro_retap.tcl flow/clock_distance.tcl tools/route_edits.tcl $(SDC)))
 $(eval $(call stamp,finish,$(BUILD)/5_2_repaired.odb,$(BUILD)/5_2_repaired.odb $(SETTINGS) flow/finish.tcl $(SDC)))
@@ -60,7 +60,7 @@ $(eval $(call stamp,gds,$(BUILD)/6_final.def,$(BUILD)/6_final.def scripts/merge_
 synth: $(BUILD)/1_synth.v
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sha
 	@mkdir -p $(BUILD)/logs
-	$(call SYNTH_RUN,$(BUILD)/logs/1_synth) $(FILE_LIST) constraints/func.sdc $(BUILD) 2>&1 | tee $(BUILD)/logs/1_synth.log
+	$(call SYNTH_RUN,$(BUILD)/logs/1_synth) $(FILE_LIST) constraints/synth.sdc $(BUILD) 2>&1 | tee $(BUILD)/logs/1_synth.log
 	$(PYTHON) scripts/cell_report.py $(BUILD)/1_synth.v > $(BUILD)/1_synth_cells.txt
 
 floorplan: $(BUILD)/2_floorplan.odb
@@ -173,13 +173,13 @@ bench-gating-fails:
 # The checker refuses linked paths and inputs in its own folder, so it runs
 # in the real build folder with its inputs one level down.
 equivalence: $(BUILD)/3_1_global_place.odb
-	$(call EQUIV_STEPS,$(realpath $(BUILD))/equivalence,$(BUILD)/3_1_global_place.v,$(BUILD)/stages)
+	$(call EQUIV_STEPS,$(realpath $(BUILD))/equivalence,$(BUILD)/3_1_global_place.v,$(BUILD)/hints)
 
 # A copy of the netlist with the driver of smp_ready inverted must be found
 # unequal.
 equivalence-fails: $(BUILD)/3_1_global_place.odb
 	$(PYTHON) scripts/invert_port.py smp_ready $(BUILD)/3_1_global_place.v > $(BUILD)/3_1_global_place_inverted.v
-	$(call EQUIV_DIFFERS,$(realpath $(BUILD))/equivalence_fails,$(BUILD)/3_1_global_place_inverted.v,$(BUILD)/stages)
+	$(call EQUIV_DIFFERS,$(realpath $(BUILD))/equivalence_fails,$(BUILD)/3_1_global_place_inverted.v,$(BUILD)/hints)
 
 # ----------------------------------------------------------------------------
 # Equivalence of the routed netlist
@@ -269,7 +269,8 @@ checks: $(BUILD)/6_final.gds
 	    clock_shift_fast="CORNER=fast MODE=shift $(LAYOUT_RUN) scripts/clock_tree.tcl" \
 	    top_metal2="$(PYTHON) scripts/top_metal2.py $(BUILD)/6_final.gds" \
 	    fill_holes="$(PYTHON) scripts/fill_holes.py $(BUILD)/6_final.def" \
-	    scan_shift="scripts/scan_shift.sh $(BUILD)/6_final.v $(BUILD)/checks/scan_shift"
+	    scan_shift="scripts/scan_shift.sh $(BUILD)/6_final.v $(BUILD)/checks/scan_shift" \
+	    gate_test_pins="$(PYTHON) scripts/gate_test_pins.py $(BUILD)/6_final.v"
 
 # Each check must fail on a bad input.
 checks-fail: $(BUILD)/6_final.gds
@@ -281,6 +282,8 @@ checks-fail: $(BUILD)/6_final.gds
 	$(PYTHON) scripts/fill_holes.py --make-case $(BUILD)/checks/fill_hole.def $(BUILD)/6_final.def
 	! $(PYTHON) scripts/fill_holes.py $(BUILD)/checks/fill_hole.def
 	! SCAN_BREAK=3 scripts/scan_shift.sh $(BUILD)/6_final.v $(BUILD)/checks/scan_shift_broken
+	$(PYTHON) scripts/gate_test_pins.py --make-case $(BUILD)/checks/gate_tied.v $(BUILD)/6_final.v
+	! $(PYTHON) scripts/gate_test_pins.py $(BUILD)/checks/gate_tied.v
 
 # ----------------------------------------------------------------------------
 # Pictures and versions
@@ -509,16 +512,16 @@ $(REV2)/stamps/synth.sha: FORCE | $(REV2)/design.json
 rev2-synth: $(REV2)/synth/1_synth.v
 $(REV2)/synth/1_synth.v: $(REV2)/stamps/synth.sha
 	@mkdir -p $(REV2)/synth/logs
-	$(call SYNTH_RUN,$(REV2)/synth/logs/1_synth) $(REV2)/rtl/files.f constraints/func.sdc $(REV2)/synth 2>&1 | tee $(REV2)/synth/logs/1_synth.log
+	$(call SYNTH_RUN,$(REV2)/synth/logs/1_synth) $(REV2)/rtl/files.f constraints/synth.sdc $(REV2)/synth 2>&1 | tee $(REV2)/synth/logs/1_synth.log
 	$(PYTHON) scripts/cell_report.py $@ > $(REV2)/synth/1_synth_cells.txt
 
 rev2-equivalence: $(REV2)/synth/1_synth.v
-	$(call EQUIV_STEPS,$(realpath $(REV2))/equivalence,$(REV2)/synth/1_synth.v,$(REV2)/synth/stages,$(REV2_RTL))
+	$(call EQUIV_STEPS,$(realpath $(REV2))/equivalence,$(REV2)/synth/1_synth.v,$(REV2)/synth/hints,$(REV2_RTL))
 
 # The revision 1 netlist must be found unequal to the revision 2 RTL, since
 # its ID and STATUS differ.
 rev2-equivalence-fails: $(REV2)/design.json $(BUILD)/1_synth.v
-	$(call EQUIV_DIFFERS,$(realpath $(REV2))/equivalence_fails,$(BUILD)/1_synth.v,$(BUILD)/stages,$(REV2_RTL))
+	$(call EQUIV_DIFFERS,$(realpath $(REV2))/equivalence_fails,$(BUILD)/1_synth.v,$(BUILD)/hints,$(REV2_RTL))
 
 # ----------------------------------------------------------------------------
 # Revision 2 on the routed base, through metal alone

@@ -110,10 +110,19 @@ if {$sdc_mode ne "shift"} {
 # core_rst_n is asynchronous and reaches only its reset synchronizer in
 # mission mode. Its assertion is bounded by one core period without clock
 # latency, and the input delay of 0 only gives the port a clock.
+# Synthesis (synth.sdc) takes the core reset as a timed reset only where the
+# port carries no exception and the test_mode select of the synchronizer's
+# bypass has a clock; else it keeps the multiplexer of every enable behind
+# that reset rather than a clock gate. For synthesis alone, the port is a
+# plain input and test_mode gets an input delay; the port is 0.0 ns from
+# its clock and reaches two flops, so the bound below changes no result.
 if {$sdc_mode ne "shift"} {
     set_input_delay 0.0 -clock core_clk [get_ports core_rst_n]
-    set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
-    # Asynchronous input: the synchronizer times its release, so no hold applies.
+    if {[info exists ::sdc_for_synthesis]} {
+        set_input_delay 0.0 -clock core_clk [get_ports test_mode]
+    } else {
+        set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
+    }
     set_false_path -hold -from [get_ports core_rst_n]
 }
 
