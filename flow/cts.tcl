@@ -31,6 +31,8 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
 # Constraints after the tree
 # ----------------------------------------------------------------------------
 # Port budgets now count from the mean register arrival.
+source [file join [file dirname [info script]] gated_buffers.tcl]
+
 set ::clock_tree_built 1
 read_sdc $sdc_dir/func.sdc
 estimate_parasitics -placement

@@ -24,12 +24,11 @@ set port_buffers [get_cells -of_objects [get_pins -of_objects $port_nets] -filte
 remove_buffers $port_buffers
 buffer_ports
 estimate_parasitics -placement
-# The spare clusters keep their own tie cells.
+# Constant pins share tie cells by place; the spare clusters keep their own.
 set tie_cells [get_cells -filter "ref_name =~ sg13g2_tie*"]
 set tie_cells [lmap cell $tie_cells { expr {[string match spare_* [get_full_name $cell]] ? [continue] : $cell} }]
 unset_dont_touch [get_nets -of_objects [get_pins -of_objects $tie_cells -filter "direction == output"]]
-repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tielo/L_LO]
-repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tiehi/L_HI]
+source [file join [file dirname [info script]] tie_share.tcl]
 repair_design
 
 # A setup margin makes repair work past the placement estimate, which reads

@@ -40,3 +40,39 @@ foreach inst [$block getInsts] {
 }
 puts "scan swap: $swapped flops, $plain left plain"
 if {$plain} { error "flops without a scan twin" }
+
+# ----------------------------------------------------------------------------
+# Test pins of the clock gates
+# ----------------------------------------------------------------------------
+# Synthesis ties the test pin of the gates that it infers on register enables.
+# In shift every gate must pass the clock, so each test pin goes to the scan
+# enable, as the gates of the RTL already do.
+set gates_moved 0
+set gates_total 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
+    incr gates_total
+    set test_pin [$inst findITerm SCE]
+    if {[$test_pin getNet] ne $scan_enable} {
+        if {[$test_pin getNet] ne "NULL"} { $test_pin disconnect }
+        $test_pin connect $scan_enable
+        incr gates_moved
+    }
+}
+# Tie cells left without a load go.
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isOutputSignal] && [llength [$net getITerms]] > 1} { set loaded 1 }
+    }
+    if {!$loaded} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$iterm isOutputSignal]} { $iterm disconnect; if {[llength [$net getITerms]] == 0} { odb::dbNet_destroy $net } }
+        }
+        odb::dbInst_destroy $inst
+    }
+}
+puts "clock gate test pins: $gates_moved of $gates_total moved to $scan_en_port"

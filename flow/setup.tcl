@@ -56,11 +56,11 @@ if {[info exists ::timing_corners]} {
 # Settings by stage
 # ----------------------------------------------------------------------------
 # Floorplan
-# Outline frozen at RTL freeze (Block Specification, section 7): 4,484 sites
-# by 380 rows, which gives a starting utilization of 56.0% for the frozen
-# netlist.
-set core_width         2152.32
-set core_height        1436.40
+# Outline of release 1.3 (Block Specification, section 7.1), derived from the
+# netlist with clock gates on register enables: 4,410 sites by 373 rows, which
+# gives a starting utilization of 56.0% for that netlist.
+set core_width         2116.80
+set core_height        1409.94
 set core_margin_x      10.08
 set core_margin_y      11.34
 set min_utilization    0.56
