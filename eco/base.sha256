@@ -1,2 +1,2 @@
-b8f2e07ca008f5f6218cb78b50aacd1576f6567a8e8be49533b66f3f235bd08d  6_final.def
-f8a86320ad22e262ad045a5b584164386f8bf84196494b7a06b83a3d50fdfd83  6_final.v
+1c6f439474bf5201ef88b42e2b367002b2866d83fbb0b33e733ef9c93ca1055a  6_final.def
+2b0449409cd4cf38c6a042b02789fe4f342ea7da3ec3e555e4014efc0026f18a  6_final.v

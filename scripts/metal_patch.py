@@ -279,8 +279,8 @@ def find_nets(netlist, near):
             if product == clear:
                 terms = rest
                 break
-    if not terms or len(terms) != 3:
-        raise SystemExit("metal_patch: the clear of singular is not a gate of wdata[3] and three terms")
+    if not terms or len(terms) > 3:
+        raise SystemExit("metal_patch: the clear of singular is not a gate of wdata[3] and one to three terms")
     nets["clear_terms"] = terms
     nets["reset_of"] = netlist.register(r"u_ahb_regs\.u_registers\.singular\$")
 
@@ -296,20 +296,61 @@ def find_nets(netlist, near):
     load = inverse(f0 ^ f1)
     if load == 0 or load == MASK:
         raise SystemExit("metal_patch: hold_rdata[4] never or always loads under simulation")
-    gate, _ = netlist.driver[hold4_d]
-    candidates = []
-    for pin, net in netlist.cells[gate][1].items():
-        if pin in OUTPUT_PINS or hold4_q in netlist.cone(net, 20):
+    # The pin to patch is the one, nearest the register, at which a set term
+    # joined to its net (or cleared from it, if the pin carries the read data
+    # inverted) sets the register's next state where it loads, and leaves it
+    # where it holds. Each input pin of the gates in the D cone is tried, by
+    # simulation with a random term.
+    term = Simulation(netlist, 14).lanes(0.3)
+    expected = (load & (f0 | term)) | (inverse(load) & low.get(hold4_q))
+    expected_high = (load & (f0 | term)) | (inverse(load) & MASK)
+    depth_of = {hold4_d: 0}
+    order = [hold4_d]
+    for net in order:
+        if net not in netlist.driver or depth_of[net] >= 8:
             continue
-        value = low.get(net)
-        if (value ^ f0) & load == 0:
-            candidates.append((pin, net, False))
-        elif (inverse(value) ^ f0) & load == 0:
-            candidates.append((pin, net, True))
-    if len(candidates) != 1:
-        raise SystemExit(f"metal_patch: {len(candidates)} read data pins at hold_rdata[4]")
+        cell, pins = netlist.cells[netlist.driver[net][0]]
+        if SEQUENTIAL.search(cell):
+            continue
+        for pin, source in pins.items():
+            if pin not in OUTPUT_PINS and source and source not in depth_of:
+                depth_of[source] = depth_of[net] + 1
+                order.append(source)
+    candidates = []
+    for net in order:
+        if net not in netlist.driver:
+            continue
+        gate_name = netlist.driver[net][0]
+        cell, pins = netlist.cells[gate_name]
+        if SEQUENTIAL.search(cell):
+            continue
+        for pin, source in sorted(pins.items()):
+            if pin in OUTPUT_PINS or not source or source == hold4_q:
+                continue
+            for inverted in (False, True):
+                cells = dict(netlist.cells)
+                changed = dict(pins)
+                changed[pin] = "metal_patch_probe"
+                cells[gate_name] = (cell, changed)
+                probe = Netlist(cells, netlist.functions)
+                good = True
+                for state, want in ((0, expected), (MASK, expected_high)):
+                    base = Simulation(netlist, 13, {hold4_q: state})
+                    value = base.get(source)
+                    trial = Simulation(probe, 13, {hold4_q: state})
+                    trial.force("metal_patch_probe", value & inverse(term) if inverted else value | term)
+                    if trial.get(hold4_d) != want:
+                        good = False
+                        break
+                if good:
+                    candidates.append((depth_of[net], gate_name, pin, source, inverted))
+        if candidates:
+            break
+    if not candidates:
+        raise SystemExit("metal_patch: no read data pin at hold_rdata[4] takes the STATUS bit")
+    _, gate, pin, source, inverted = sorted(candidates)[0]
     nets["rdata4_gate"] = gate
-    nets["rdata4_pin"], nets["rdata4_net"], nets["rdata4_inverted"] = candidates[0]
+    nets["rdata4_pin"], nets["rdata4_net"], nets["rdata4_inverted"] = pin, source, inverted
 
     # ID load of hrdata: the next state of bit 0 with its register and its
     # read data at 0, since only the ID sets it then
@@ -401,10 +442,18 @@ def build_patch(nets):
     # to bit 4 of STATUS clears it, the set winning
     flop = "floor_hit"
     not_event = patch.gate("sg13g2_nand2_1", {"A": nets["finish"], "B": differ}, "status", "floor_not_event")
-    term_a, term_b, term_c = nets["clear_terms"]
-    clear_a = patch.gate("sg13g2_nand2_1", {"A": nets["wdata4"], "B": term_a}, "status", "floor_clear_a")
-    clear_b = patch.gate("sg13g2_nand2_1", {"A": term_b, "B": term_c}, "status", "floor_clear_b")
-    not_keep = patch.gate("sg13g2_o21ai_1", {"A1": clear_a, "A2": clear_b, "B1": f"@{flop}"}, "status", "floor_not_keep")
+    # The write clears with wdata[4] and the terms that clear singular with
+    # wdata[3]; synthesis may have joined them into one, two or three nets.
+    terms = nets["clear_terms"]
+    clear_a = patch.gate("sg13g2_nand2_1", {"A": nets["wdata4"], "B": terms[0]}, "status", "floor_clear_a")
+    if len(terms) == 1:
+        not_keep = patch.gate("sg13g2_nand2_1", {"A": clear_a, "B": f"@{flop}"}, "status", "floor_not_keep")
+    else:
+        if len(terms) == 2:
+            clear_b = patch.gate("sg13g2_inv_1", {"A": terms[1]}, "status", "floor_clear_b")
+        else:
+            clear_b = patch.gate("sg13g2_nand2_1", {"A": terms[1], "B": terms[2]}, "status", "floor_clear_b")
+        not_keep = patch.gate("sg13g2_o21ai_1", {"A1": clear_a, "A2": clear_b, "B1": f"@{flop}"}, "status", "floor_not_keep")
     next_state = patch.gate("sg13g2_nand2_1", {"A": not_event, "B": not_keep}, "status", "floor_next")
 
     # STATUS bit 4 at the read data load of hold_rdata[4]
@@ -579,6 +628,7 @@ def free_spares(netlist, locations):
 
 
 FANOUT_LIMIT = 8
+LONG_WIRE = 150.0
 
 
 def root_of(netlist, net):
@@ -663,6 +713,30 @@ def main():
         gate["spare"], gate["location"] = take(gate["master"], targets[gate["group"]], gate["group"])
         used[gate["spare"]] = gate
 
+    # A reused net whose driver has drive 1 and lies more than LONG_WIRE um
+    # from a spare that it is to feed would break the slew limit on the new
+    # branch (1.16 ns over 413 um on the first patch of the gated base), so it
+    # reaches that spare through a spare buffer taken nearest its driver.
+    buffered = {}
+    for gate in list(patch.gates):
+        for pin, net in gate["inputs"].items():
+            if net.startswith(("eco_", "@", "%")) or net not in netlist.driver:
+                continue
+            driver = netlist.driver[net][0]
+            if not re.search(r"_1$", netlist.cells[driver][0]) or driver not in locations:
+                continue
+            start, end = locations[driver], gate["location"]
+            if abs(start[0] - end[0]) + abs(start[1] - end[1]) <= LONG_WIRE:
+                continue
+            if net not in buffered:
+                name = f"eco_drive_{len(buffered)}"
+                spare, location = take("sg13g2_buf_2", start, None)
+                patch.gates.append({"master": "sg13g2_buf_2", "inputs": {"A": net}, "net": name,
+                                    "group": gate["group"], "spare": spare, "location": location})
+                used[spare] = patch.gates[-1]
+                buffered[net] = name
+            gate["inputs"][pin] = buffered[net]
+
     # Reset: a net of the buffer tree that resets singular, with room for one
     # more load, nearest the flop
     reset_net = reset_with_room(netlist, netlist.cells[nets["reset_of"]][1]["RESET_B"],
@@ -687,7 +761,7 @@ def main():
         if net.startswith("@"):
             return f"{{pin {tcl_name(flop_name)} Q}}"
         if net.startswith("%"):
-            return f"{{pin_net {tcl_name(net[1:])} D}}"
+            return f"{{pin {tcl_name(net[1:])} D}}"
         if net.startswith("eco_"):
             return f"{{new {net}}}"
         inst, pin = netlist.driver[net]
