@@ -130,7 +130,10 @@ if {$sdc_mode ne "shift"} {
 # Test ports
 # ----------------------------------------------------------------------------
 # Chains 0 to 6 shift on core_clk and chain 7 on ahb_clk. The tester's budget
-# is a quarter of the 40 ns shift period, which mission mode meets as well.
+# is 2.0 ns at each scan port in both modes. The ports are timed in mission
+# mode too, where a quarter of the 40 ns shift period (10 ns) would exceed the
+# 8.695 ns core period, so the budget is set from the mission clock and leaves
+# the first and last stage of each chain 6.7 ns of it.
 set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay  {*}$core_outside -max 2.0 $core_scan_in

@@ -238,8 +238,10 @@ all             every port                                    both          shif
 
 ``core_rst_n`` is bounded by one core period from the pin to its synchronizer,
 without clock latency, and has no hold check. ``test_mode`` and ``scan_en``
-are held constant in each mode and are not timed. The scan ports take a
-quarter of the 40 ns shift period, which the functional mode meets too.
+are held constant in each mode and are not timed. The scan ports take the
+tester's budget of 2.0 ns in both modes, set from the 8.695 ns core period in
+which they are timed too; a quarter of the 40 ns shift period (10 ns) would
+exceed it.
 
 The block was timed with all inputs, the clock pins included, driven by
 ``sg13g2_buf_4`` and all outputs loaded with 20 fF. A port that the chip

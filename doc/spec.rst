@@ -558,7 +558,7 @@ Port                        Mode   Budget (ns)  Reason
 ==========================  =====  ===========  ===========================================================
 ``ahb_rst_n``               func   6.25         released synchronously to ``ahb_clk``, timed as an AHB input
 ``core_rst_n``              func   8.695        asynchronous, bounded to one core period into its synchronizer
-``scan_in``, ``scan_out``   both   2.0          a quarter of the 40 ns shift period, met in mission mode too
+``scan_in``, ``scan_out``   both   2.0          the tester's budget, set from the 8.695 ns core period
 every port                  shift  2.0          the tester's budget in scan shift
 ==========================  =====  ===========  ===========================================================
 

@@ -40,7 +40,9 @@ sdc  = ["constraints/shift.sdc"]
 
 # ---- Port budgets beyond the locked ones ----
 # The AHB reset is released synchronously to ahb_clk and is timed on the AHB
-# budget; the scan ports take a quarter of the 40 ns shift period.
+# budget. The scan ports take the tester's budget of 2.0 ns in both modes, set
+# from the 8.695 ns core period in which they are timed too (a quarter of the
+# 40 ns shift period, 10 ns, would exceed it).
 [[timing.port]]
 name     = "ahb_rst_n"
 modes    = ["func"]
