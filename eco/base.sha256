@@ -1,2 +1,2 @@
-1c6f439474bf5201ef88b42e2b367002b2866d83fbb0b33e733ef9c93ca1055a  6_final.def
-2b0449409cd4cf38c6a042b02789fe4f342ea7da3ec3e555e4014efc0026f18a  6_final.v
+44c567ecd195cb19c7fa76c3a7ea19a678536e42a5f62e7d984805347e364268  6_final.def
+411c8ccb116a150282c9e798c5cd94f1bd8e68f64eebce9145025bf4974098ee  6_final.v

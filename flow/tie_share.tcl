@@ -2,12 +2,13 @@
 # tie_share.tcl : one tie cell for each group of nearby constant pins
 # ============================================================================
 # Synthesis leaves one tie-high and one tie-low net across the whole block.
-# Their loads are pooled by kind, grouped by place in squares of
-# tie_bin um, and split into groups of at most tie_fanout pins (the
+# Their loads are pooled by kind, grouped by the place of each pin in squares
+# of tie_bin um, and split into groups of at most tie_fanout pins (the
 # library's fanout limit). Each group gets its own tie cell at the group's
 # centre, which detailed placement then legalizes. Nets that reach a port
 # keep their tie cell, and so do the spare clusters, which tie their own.
-# Tie pins have no timing arc, so the shared nets carry no slew.
+# Tie pins have no timing arc, so the shared nets carry no slew. The nets are
+# kept from later repair, which would split those that reach macro pins.
 
 set tie_bin    30.0
 set tie_fanout 8
@@ -27,7 +28,8 @@ proc tie_share {master_name pin_name prefix} {
         if {[llength [$net getBTerms]]} continue
         foreach iterm [$net getITerms] {
             if {$iterm eq $out} continue
-            set box [[$iterm getInst] getBBox]
+            # A macro's pins lie along its edge, so each load counts at its pin.
+            set box [$iterm getBBox]
             lappend loads [list [expr {[$box xMin] + [$box getDX] / 2}] \
                                 [expr {[$box yMin] + [$box getDY] / 2}] $iterm]
         }
@@ -57,6 +59,8 @@ proc tie_share {master_name pin_name prefix} {
             set net  [odb::dbNet_create $block ${name}_net]
             [$inst findITerm $pin_name] connect $net
             foreach load $group { [lindex $load 2] connect $net }
+            # Else the repair gives each pin of a macro its own tie cell again.
+            $net setDoNotTouch 1
             $inst setLocation [expr {$sx / [llength $group] - [$master getWidth] / 2}] \
                               [expr {$sy / [llength $group] - [$master getHeight] / 2}]
             $inst setPlacementStatus PLACED
