@@ -1,2 +1,2 @@
-44c567ecd195cb19c7fa76c3a7ea19a678536e42a5f62e7d984805347e364268  6_final.def
-411c8ccb116a150282c9e798c5cd94f1bd8e68f64eebce9145025bf4974098ee  6_final.v
+daacc82af9e3996700374a8d8bcea5347a73a6188499fc2cecac5d6d6ab81af1  6_final.def
+d64ab8f70bde868ab4877e9e24a3588258e8a09a74869eb148534929c7abe4c4  6_final.v

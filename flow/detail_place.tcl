@@ -31,9 +31,11 @@ unset_dont_touch [get_nets -of_objects [get_pins -of_objects $tie_cells -filter 
 source [file join [file dirname [info script]] tie_share.tcl]
 repair_design
 
-# A setup margin makes repair work past the placement estimate, which reads
-# worse than the routed parasitics but ignores the clock tree still to come.
-repair_timing -setup -setup_margin 0.3 -repair_tns 100
+# A setup margin makes repair work past the placement estimate, so that
+# sign-off keeps 0.3 ns of setup slack for late changes. The estimate read
+# the worst setup 0.205 ns (release 1.2 base) and 0.399 ns (first gated base)
+# below sign-off's, so the margin is 0.3 ns less the smaller of the two.
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_design
 
 # ----------------------------------------------------------------------------

@@ -45,9 +45,11 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# The repair's quick extraction read some long nets 0.9 ns below sign-off's
-# slew, so it aims at 0.7 ns against the limit of 1.0 ns.
-set_max_transition 0.7 [current_design]
+# The repair's extraction read the 200 worst slews of the first gated base
+# within 0.015 ns of sign-off's (0.687 against 0.692 ns at worst). The aim is
+# the B-stepping's limit of 0.75 ns less that, so that the B ECO starts
+# within its limit; the A limit is 1.0 ns.
+set_max_transition 0.735 [current_design]
 
 repair_on_routed_wires 0.3 0.1 $extract_args
 
