@@ -142,10 +142,25 @@ ci:
 	    flow="$(MAKE) ci-flow" \
 	    floorplan-check-fails="$(MAKE) check-floorplan-fails" \
 	    equivalence-fails="$(MAKE) equivalence-fails" \
+	    gate-test-pins="$(MAKE) gate-test-pins gate-test-pins-fails" \
 	    early="signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_1_global_place.def --out $(BUILD)/signoff-early" \
 	    rev2-model="$(MAKE) rev2 && cd $(REV2) && $(PYTHON) -m pytest -q model" \
 	    rev2-function="$(MAKE) rev2 && signoff run signoff/$(DESIGN)_rev2.toml --only lock,design,bench,coverage --out $(BUILD)/signoff-ci-rev2" \
 	    rev2-equivalence="$(MAKE) rev2-equivalence rev2-equivalence-fails"
+
+# ----------------------------------------------------------------------------
+# Test pins of the clock gates
+# ----------------------------------------------------------------------------
+# Every clock gate's test pin must be on scan_en once the flops are swapped,
+# so that shift clocks every register; a copy with one test pin tied low
+# must fail.
+.PHONY: gate-test-pins gate-test-pins-fails
+gate-test-pins: $(BUILD)/3_1_global_place.odb
+	$(PYTHON) scripts/gate_test_pins.py $(BUILD)/3_1_global_place.v
+
+gate-test-pins-fails: $(BUILD)/3_1_global_place.odb
+	$(PYTHON) scripts/gate_test_pins.py --make-case $(BUILD)/3_1_global_place_gate_tied.v $(BUILD)/3_1_global_place.v
+	! $(PYTHON) scripts/gate_test_pins.py $(BUILD)/3_1_global_place_gate_tied.v
 
 # ----------------------------------------------------------------------------
 # Clock gate check
@@ -226,6 +241,7 @@ signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.png $(BUILD_REV2)/6_final.gds $(B
 	tail -n 3 build/signoff-A0.log build/signoff-A1.log build/signoff-B.log; \
 	echo "sign-offs: $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	$(MAKE) worst-paths || status=1; \
+	$(MAKE) gating-checks gating-checks-fails || status=1; \
 	$(MAKE) spare-report || status=1; \
 	$(MAKE) layer-changes || status=1; \
 	$(MAKE) checks || status=1; \
@@ -253,6 +269,19 @@ worst-paths:
 	$(call WORST_PATHS,A,$(BUILD),build/signoff-A0)
 	$(call WORST_PATHS,A,$(BUILD_REV2),build/signoff-A1)
 	$(call WORST_PATHS,B,$(BUILD_ECO),build/signoff-B)
+
+# Clock gating setup checks at slow after the tree, on each database's
+# sign-off parasitics; the failing case asks for 10 ns of slack.
+.PHONY: gating-checks gating-checks-fails
+gating_check = BUILD_DIR=$(1) SPEF=$(2)/parasitics/slow_1p08V_125C.spef REPORT=$(1)/gating_checks.txt \
+    $(LAYOUT_RUN) scripts/gating_checks.tcl 2>&1 | tail -n 8
+gating-checks:
+	$(call gating_check,$(BUILD),build/signoff-A0)
+	STEPPING=A $(call gating_check,$(BUILD_REV2),build/signoff-A1)
+	STEPPING=B $(call gating_check,$(BUILD_ECO),build/signoff-B)
+
+gating-checks-fails:
+	! LEAST_SLACK=10 $(call gating_check,$(BUILD),build/signoff-A0)
 
 signoff-timing: $(BUILD)/6_final.def
 	signoff run signoff/$(DESIGN).toml --only slack,electrical,clocks --out build/signoff-timing

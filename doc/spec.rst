@@ -383,6 +383,60 @@ in ascending order, one every ``ceil(28/MAC_CELLS)`` cycles from the
 accumulator clear, and its last edge comes within the pass 2 budget of
 section 5.2 after that clear.
 
+Synthesis also turns the enables of registers into clock gates of the same
+cell, so that a register that holds its value gets no clock edge. The rule is
+the following.
+
+* Gates are chosen from the structure of the enables alone. No activity is
+  read, because the workload that would supply it also measures the power.
+* At most 8 register bits stand behind one gate, the fanout limit of the
+  library, and the layout puts a ``sg13g2_buf_4`` between a gate and its
+  registers wherever the tree builder leaves the gate's net without a tree.
+  At least 3 bits share a gate, since a gate and its buffer (45.4 um2) cost
+  more than the multiplexers of two bits (36.3 um2).
+* An enable on a path that synthesis reads as late keeps its multiplexer.
+* The two reset synchronizers, the request, acknowledge and core-up
+  synchronizers, every register of the AHB-to-core bridge, and the registers
+  that the revision 2 metal patch finds by their input cones or loads
+  (``singular`` of the register file, ``hrdata`` and ``scale_work``;
+  ``hold_rdata`` lies in the bridge) keep their multiplexers.
+* The test pin of every gate is on ``scan_en``, as for the gates of the RTL,
+  so that scan shift clocks every register. The layout connects the test
+  pins of the gates that synthesis makes after the scan swap, and
+  ``make gate-test-pins`` fails on any gate whose test pin is on another net.
+
+The netlist of release 1.3 (``scripts/gated_registers.py`` on the synthesized
+netlist) holds 640 clock gates: the 15 of the RTL and 625 on register
+enables, 531 of them with 8 bits and the rest with 3 to 7. Of the 5,040
+enable registers, 4,842 stand behind a gate, as given in the following table.
+
+=================  =====  ========  ===================  ===================  ==============
+Unit               Bits   Enables   Behind a gate on     Behind a gate of     Enable without
+                                    an enable            the RTL              a gate
+=================  =====  ========  ===================  ===================  ==============
+``u_solver``       2,347  1,598     1,586                0                    12
+``u_mac_array``    1,998  1,396     1,395                593                  1
+``u_weight``       1,653  1,488     1,488                0                    0
+``g_record``       432    0         0                    432                  0
+``u_ahb_regs``     269    255       96                   0                    159
+``u_median_scale`` 229    165       147                  0                    18
+``u_ctrl``         213    68        62                   0                    6
+``u_err_hist``     192    70        68                   0                    2
+``g_error``        64     0         0                    64                   0
+``g_hist``         64     0         0                    64                   0
+top and reset      12     0         0                    0                    0
+Total              7,473  5,040     4,842                1,153                198
+=================  =====  ========  ===================  ===================  ==============
+
+The MAC cells' accumulators stand behind both kinds: the gate of the cell and,
+after it, a gate on the accumulator's enable. Of the 198 enable bits without
+a gate, 126 are the bridge, ``hrdata``, ``singular`` and ``scale_work``
+named above; 41 are the AHB half's holding registers (``hold_address``,
+``hold_wdata``, ``hold_write``), whose paths into the core carry timing
+exceptions (section 8), which keep a multiplexer; the other 31 are state and
+flag registers of 1 to 3 bits (sets too small for a gate, or enables that
+synthesis reads as late).
+
 6.3 Resets
 ----------
 
@@ -419,30 +473,43 @@ Full scan uses eight chains. Chains 0 to 6 are on ``core_clk`` and chain 7 on
 
 The outline is a landscape rectangle of about 1.5:1. The starting utilization
 is the standard-cell area of the netlist that enters placement (scan flops in,
-no tree or repair buffers) over the core area less the macro footprints, and
-it must be at least 56%. The core therefore holds at most::
+no tree, tie or repair buffers, no spare cells) over the core area less the
+macro footprints, and it must be at least 56%. The core therefore holds at
+most::
 
     A_core = A_macro + A_std / 0.56
     A_macro = 8 * 784.48 * 191.34 + 4 * 236.8 * 191.34 + 2 * 402.61 * 219.77
             = 1,559,020 um2
-    A_std   = 858,353 um2 (frozen netlist, RTL 64c40d6)
-    A_core <= 3,091,793 um2
+    A_std   = 798,469 um2 (netlist with clock gates on register enables,
+              release 1.3, RTL 64c40d6)
+    A_core <= 2,984,856 um2
 
-The core is built from 0.48 um sites and 3.78 um rows. With 380 rows
-(1,436.40 um, which a 1.5:1 core of that area needs), the width is rounded
-down to 4,484 sites. The outline is frozen at these numbers and the flow no
-longer sizes it from the netlist. The margins of 10.08 um and 11.34 um carry
-the power ring. The figures are given in the following table.
+The core is built from 0.48 um sites and 3.78 um rows. A 1.5:1 core of that
+area is 1,410.64 um high, which is 373 rows to the nearest row (1,409.94 um),
+and the width is then rounded down to 4,410 sites. The flow does not size the
+outline from the netlist: ``flow/setup.tcl`` holds these numbers, and the
+floorplan step stops if the netlist fills less than 56% of it. The margins of
+10.08 um and 11.34 um carry the power ring. The figures, as the floorplan
+step and sign-off's placement check measure them (run R27), are given in the
+following table.
 
 ==========================  ======================  ==========================
 Figure                      Value                   Limit
 ==========================  ======================  ==========================
-Core                        2,152.32 x 1,436.40 um  sites and rows
-Die                         2,172.48 x 1,459.08 um
-Die area                    3,169,802 um2           at most 3,170,000 um2
-Die aspect ratio            1.489                   1.45 to 1.55
+Core                        2,116.80 x 1,409.94 um  sites and rows
+Core area                   2,984,561 um2
+Die                         2,136.96 x 1,432.62 um
+Die area                    3,061,452 um2           at most 3,170,000 um2
+Die aspect ratio            1.492                   1.45 to 1.55
 Starting utilization        56.01%                  at least 56.0%
 ==========================  ======================  ==========================
+
+Release 1.2 used the outline frozen at RTL freeze for the netlist without
+gates on register enables (A_std 858,353 um2): core 2,152.32 x 1,436.40 um
+(380 rows of 4,484 sites), die 2,172.48 x 1,459.08 um and 3,169,822 um2, as
+its layout measures. The gated netlist would fill that core to 52.1%, below
+the floor of 56%, so the outline was derived again by the same rule. The die
+is 108,370 um2 (3.4%) smaller.
 
 7.2 Bands
 ---------
