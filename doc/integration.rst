@@ -7,7 +7,7 @@ Robust Image Aligner: Chip Integration Notes
 
 ``aligner`` is a hard block in IHP SG13G2 that runs the robust
 inverse-compositional alignment of the tracker SoC. It holds 14 SRAM macros
-and about 48,500 standard cells, and runs its core at 115 MHz and its AHB-Lite
+and about 40,300 standard cells after synthesis, and runs its core at 115 MHz and its AHB-Lite
 slave at 80 MHz. Its function is given in the Block Specification, and its
 ports, registers and reset behaviour in the Interface Specification.
 
@@ -20,18 +20,23 @@ either. The block is not yet signed off, and the README gives its status.
 2 Outline and abstract
 ======================
 
-The outline is a landscape rectangle, frozen at RTL freeze. Its figures are
-given in the following table.
+The outline is a landscape rectangle. Release 1.3 derived it again from the
+netlist with clock gates on register enables (Block Specification, section
+7.1), so it is smaller than that of release 1.2; the pin edges, the macro
+arrangement and the grid layers are those of release 1.2. Its figures,
+measured on the routed A0 of release 1.3 (layout L21, run R27,
+``scripts/pin_summary.py``), are given in the following table.
 
 ==========================  ==============================================
 Figure                      Value
 ==========================  ==============================================
-Die, the abstract's size    2,172.48 x 1,459.08 um
-Core                        2,152.32 x 1,436.40 um (4,484 sites, 380 rows)
+Die, the abstract's size    2,136.96 x 1,432.62 um
+Core                        2,116.80 x 1,409.94 um (4,410 sites, 373 rows)
 Core offset in the die      10.08 um in x, 11.34 um in y
 Origin                      lower left corner of the die
 Orientation                 R0 only
-Die area                    3,169,802 um2
+Die area                    3,061,452 um2
+Release 1.2 die             2,172.48 x 1,459.08 um, 3,169,822 um2
 ==========================  ==============================================
 
 The abstract blocks Metal1 to Metal5 and TopMetal1 over the whole outline. The
@@ -55,26 +60,26 @@ of 0.48 um in x and 0.42 um in y, so that the pins fall on the chip's tracks.
 The 438 signal pins are placed by edge to face the block's neighbours. Each
 pin is a 0.20 um wide, 0.72 um deep rectangle at the edge, on one of the two
 routing layers of that edge's direction. The pins are given in the following
-table. The span is the stretch of the edge that the floorplan opens to each
-group, measured from the origin. The split between the two layers of an edge
-is left to pin placement, and the figures are those of the routed A database
-(layout L19).
-The abstract of the delivered database gives the exact shapes.
+table. The span runs from the first to the last pin of the group, measured
+from the origin. The split between the two layers of an edge is left to pin
+placement, and the figures are those of the routed A0 of release 1.3 (layout
+L21, ``scripts/pin_summary.py``); A1 and B keep its pins. The abstract of the
+delivered database gives the exact shapes.
 
 =====  ============================================  ====  ==============  =========================
-Edge   Ports                                         Pins  Layers on L19   Span from the origin (um)
+Edge   Ports                                         Pins  Layers on L21   Span from the origin (um)
 =====  ============================================  ====  ==============  =========================
-west   ``core_rst_n``, ``smp_valid``,                  15  Metal3 12,      y 1,064.40 to 1,218.72
-       ``smp_ready``, ``smp_data``                         Metal5 3
-west   ``core_clk``, ``upd_valid``, ``upd_ready``,    179  Metal3 113,     y 508.74 to 665.94
-       ``upd_param``, ``upd_scale``,                       Metal5 66
+west   ``core_rst_n``, ``smp_valid``,                  15  Metal3 15       y 1,073.94 to 1,174.74
+       ``smp_ready``, ``smp_data``
+west   ``core_clk``, ``upd_valid``, ``upd_ready``,    179  Metal3 118,     y 515.34 to 650.58
+       ``upd_param``, ``upd_scale``,                       Metal5 61
        ``upd_residual``
-south  ``tpl_valid``, ``tpl_ready``, ``tpl_data``     130  Metal2 64,      x 794.56 to 1,377.92
-                                                           Metal4 66
-north  ``ahb_clk``, ``ahb_rst_n`` and the AHB-Lite     96  Metal2 56,      x 896.89 to 1,275.59
-       slave ports                                         Metal4 40
-east   ``test_mode``, ``scan_en``, ``scan_in``,        18  Metal3 14,      y 508.74 to 665.94
-       ``scan_out``                                        Metal5 4
+south  ``tpl_valid``, ``tpl_ready``, ``tpl_data``     130  Metal2 65,      x 795.36 to 1,341.60
+                                                           Metal4 65
+north  ``ahb_clk``, ``ahb_rst_n`` and the AHB-Lite     96  Metal2 59,      x 897.12 to 1,239.84
+       slave ports                                         Metal4 37
+east   ``test_mode``, ``scan_en``, ``scan_in``,        18  Metal3 13,      y 501.90 to 650.58
+       ``scan_out``                                        Metal5 5
 =====  ============================================  ====  ==============  =========================
 
 The warper's samples enter at the west end of the northern logic channel, and
@@ -95,12 +100,12 @@ reach no gate.
 
 The block's supply pins are the vertical TopMetal1 straps of its grid, given
 in the following table. The straps of the two nets alternate 30.24 um apart
-and run over the height of the core, from about y = 11 um to y = 1,448 um.
+and run over the height of the core, from about y = 11 um to y = 1,422 um.
 
 =======  ======  =========  =====  ======================  =========
 Net      Straps  Layer      Width  Centre of first strap   Pitch
 =======  ======  =========  =====  ======================  =========
-``VSS``  36      TopMetal1  4 um   x = 25.20 um            60.48 um
+``VSS``  35      TopMetal1  4 um   x = 25.20 um            60.48 um
 ``VDD``  35      TopMetal1  4 um   x = 55.44 um            60.48 um
 =======  ======  =========  =====  ======================  =========
 

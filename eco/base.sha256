@@ -1,2 +1,2 @@
-daacc82af9e3996700374a8d8bcea5347a73a6188499fc2cecac5d6d6ab81af1  6_final.def
-d64ab8f70bde868ab4877e9e24a3588258e8a09a74869eb148534929c7abe4c4  6_final.v
+b38f451c0775275f331daa5fc7f19ab30dac8957f7895118c9ec4765fc204c0a  6_final.def
+0db69859b570ea1d8c41048c4f9925a55ddd447fca29d004b81dbdf273d152c1  6_final.v

@@ -15,7 +15,9 @@ set_dont_use $dont_use_cells
 set tie_nets [get_nets -of_objects [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_tie*"] -filter "direction == output"]]
 set_dont_touch $tie_nets
 
-global_placement -density $place_density -timing_driven
+# The routability stage may raise the target density; it is held to the
+# region budget of 65%, which the R0 gap passed (65.8% at start) without it.
+global_placement -density $place_density -timing_driven -routability_max_density $place_density
 source [file join [file dirname [info script]] bank_crossings.tcl]
 
 # ----------------------------------------------------------------------------
