@@ -642,9 +642,10 @@ whose cell count comes nearest 32,000. Below 5 an iteration cannot meet
 15,500 cycles, and 8 runs at the rate of 7. If 5 is already above 32,000, it
 stays at 5 and the planned size is corrected.
 
-The first synthesis gave 47,944 cells at 5, and the frozen RTL gives 48,527
-cells (7,473 registers), so ``MAC_CELLS`` is 5, the smallest count that meets
-15,500 cycles, and the planned size is corrected to about 48,500 cells. The
+The first synthesis gave 47,944 cells at 5, and the frozen RTL gave 48,527
+cells (7,473 registers) without clock gates on register enables and gives
+40,292 with them (release 1.3, section 6.2), so ``MAC_CELLS`` is 5, the smallest count that meets
+15,500 cycles, and the planned size is corrected to about 40,300 cells. The
 requirements' figure of about 32,000 was an estimate made before trial
 synthesis. The cell count in the sign-off limits (64,000) is a ceiling for the
 size check, which judges the synthesized cells against 1.5 times it, and not
@@ -748,23 +749,34 @@ equivalence check and of the testbench.
 The patch is a difference on the routed netlist that reuses its existing
 nets. ``scripts/metal_patch.py`` finds each reused net by its function on
 random simulation of the netlist (the 16 raw scale bits, the ``STATUS`` read
-select, the three terms of the write that clears ``singular``, the read data
-of bit 4 where ``hold_rdata[4]`` loads it, and the load of ``ID`` into
-``hrdata``), builds the patch from the cells of the spare mix and maps each
-gate onto the nearest free spare of its cluster. It simulates the patched
-next states of ``floor_hit``, ``hold_rdata[4]`` and ``hrdata[1:0]`` against
-their revision 2 functions before it writes ``eco/metal_patch.tcl``. The
-patch holds 45 gates and one flip-flop, given in the following table.
+select, the one to three terms of the write that clears ``singular``, the pin
+at which ``hold_rdata[4]`` loads bit 4 of the read data, and the load of
+``ID`` into ``hrdata``), builds the patch from the cells of the spare mix and
+maps each gate onto the nearest free spare of its cluster. The read data pin
+is the one, nearest the register, at which a set term joined by simulation
+sets the register's next state where it loads and leaves it where it holds;
+every input pin of the register's cone is tried. A reused net whose driver
+has drive 1 and lies more than 150 um from the spare that it feeds reaches
+that spare through a spare ``buf_2`` taken nearest the driver, since such a
+branch broke the slew limit (1.16 ns on the first patch of the release 1.3
+base). The generator simulates the patched next states of ``floor_hit``,
+``hold_rdata[4]`` and ``hrdata[1:0]`` against their revision 2 functions
+before it writes ``eco/metal_patch.tcl``. On the release 1.3 base the patch
+holds 47 gates and one flip-flop, given in the following table.
 
 ===================================  =====  =========================================
 Function                             Gates  Cells
 ===================================  =====  =========================================
-scale against raw scale              35     16 XOR2, 15 NAND2 and NOR2, 4 inverters
-``floor_hit`` set, clear and hold    5      4 NAND2, 1 OAI21
+scale against raw scale              32     16 XOR2, 15 NAND2 and NOR2, 1 inverter
+``floor_hit`` set, clear and hold    5      3 NAND2, 1 inverter, 1 OAI21
 ``floor_hit``                        1      spare flip-flop, reset from the core reset
 ``STATUS`` bit 4 read                2      1 inverter, 1 AOI21
-``ID`` bits 1:0                      3      1 inverter, 1 NOR2, 1 NAND2
+``ID`` bits 1:0                      4      2 inverters, 1 NOR2, 1 NAND2
+drive of long branches               4      4 BUF2 (status, C0 and R0 gap clusters)
 ===================================  =====  =========================================
+
+On the release 1.2 base the generator made 45 gates and one flip-flop (the
+clear of ``singular`` then had three terms and no branch needed a buffer).
 
 11.2 Routing
 ------------
