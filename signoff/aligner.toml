@@ -6,9 +6,11 @@ design  = "design.json"
 
 # The logic check against the RTL left the 16 SRAM clock pins unmatched with
 # two sign-offs side by side (3,341 s on layout L19, 4,141 s on A1 with two
-# time-outs doubled) and passed alone on the same layouts, so every time-out
-# of the tools is tripled.
-patience = 3
+# time-outs doubled), and on the B database of layout L21 with time-outs
+# tripled while other jobs shared the machine (4,287 s, run R29). It passed
+# alone on L19 and on A1 of L20, and side by side with time-outs tripled in
+# run R25, so every time-out of the tools is now multiplied by four.
+patience = 4
 
 # ---- Views ----
 [files]
