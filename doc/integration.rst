@@ -139,9 +139,9 @@ and the chip's grid must keep the drop from the pads to those straps within
 the rest of the 3%.
 
 The block was held to the full 3% in its own sign-off, with the workload's
-activity at the typical corner. Its drop in the final sign-off run is 0.138%
-on ``VDD`` and 0.125% on ``VSS`` at 54.0 mW (run R19), and 0.137% and 0.125%
-on the B database (run R20).
+activity at the typical corner. Its drop in the sign-off of release 1.3 is
+0.129% on ``VDD`` and 0.130% on ``VSS`` at 35.0 mW on A1 (run R28), and
+0.129% and 0.131% on the B database (run R29).
 
 5 Clocks and resets
 ===================
@@ -172,22 +172,26 @@ of the block as a sink with that insertion delay, so that the warper's and the
 bus's registers are clocked together with the block's. The SRAMs are clocked
 about 0.5 ns ahead of the registers at the slow corner, and are not counted
 in these means. The mean arrivals are given in the
-following table. They are those of the A-stepping database A1 as the view
-check of section 8 reads them, with no driving cell at the clock ports.
+following table. They are those of the A-stepping database A1 of release
+1.3 as the view check of section 8 reads them, with no driving cell at the
+clock ports. The clock gates on register enables made the core tree deeper
+than in release 1.2 (1.870 ns at slow), so the chip's tree must allow for
+the new figures.
 
 =========  ============  ==================
 Corner     Clock         Mean arrival (ns)
 =========  ============  ==================
-slow       ``core_clk``  1.870
-slow       ``ahb_clk``   0.466
-typical    ``core_clk``  1.185
-typical    ``ahb_clk``   0.302
-fast       ``core_clk``  0.795
-fast       ``ahb_clk``   0.211
+slow       ``core_clk``  2.201
+slow       ``ahb_clk``   0.397
+typical    ``core_clk``  1.397
+typical    ``ahb_clk``   0.253
+fast       ``core_clk``  0.941
+fast       ``ahb_clk``   0.174
 =========  ============  ==================
 
 The change from A0 to A1 and the ECO of the B-stepping both keep the clock
-tree, so the same figures apply to every database.
+tree. The view check of B reads the same figures within 3 ps (2.204, 1.399
+and 0.942 ns for ``core_clk``).
 
 5.3 Resets
 ----------
@@ -374,8 +378,9 @@ records this.
 
 Each clock pin carries the range of its tree (``min_clock_tree_path`` and
 ``max_clock_tree_path``, section 5.2) and a least period, which the chip's
-timing checks against its clock. On layout L19 (A database) the least period
-of ``core_clk`` is 7.697 ns at the slow corner in both modes. The models have
+timing checks against its clock. On A1 of release 1.3 (layout L21) the least
+period of ``core_clk`` is 7.695 ns at the slow corner in both modes (7.697 ns
+on L19). The models have
 no arcs for the exceptions between the two clocks, whose paths lie inside the
 block. The functional model keeps a setup arc from ``core_rst_n`` to
 ``core_clk`` that counts the clock's latency. Inside the block the port is
@@ -482,6 +487,11 @@ change in the metal layers alone, so that A0 and A1 share every base layer.
 The B-stepping follows fast-corner correlation on the previous camera SoC
 and is an ECO script on A1, with the revision 2 RTL unchanged. The databases
 differ in the limits and folders given in the following table.
+
+Release 1.3 builds all three from the netlist with clock gates on register
+enables (Block Specification, section 6.2), in the outline of section 2,
+which is smaller than that of release 1.2. A chip floorplan made for the
+abstract of release 1.2 must take the new size and pin positions.
 
 =========================  ===========================  ============================  ==============================================
 Item                       A0 (base, revision 1)        A1 (A-stepping)               B (B-stepping)
