@@ -69,13 +69,13 @@ The plan of release 1.2 (spare cells in the base, revision 2 through metal
 alone, the B-stepping ECO on it) was reviewed in the same way. Its findings
 are given in the following table.
 
-=====  ========  ==========================================================  ===========================================================  ==============================================
-Item   Severity  Failing case                                                Fix                                                          Covered by
-=====  ========  ==========================================================  ===========================================================  ==============================================
-ER-1   high      A spare flop left outside the tree must be wired to an      Every spare flop is clocked from an ungated leaf of its      ``make spare-report`` on A0 (leaf, clock port,
+=====  ========  ==========================================================  ==========================================================  ===============================================
+Item   Severity  Failing case                                                Fix                                                         Covered by
+=====  ========  ==========================================================  ==========================================================  ===============================================
+ER-1   high      A spare flop left outside the tree must be wired to an      Every spare flop is clocked from an ungated leaf of its     ``make spare-report`` on A0 (leaf, clock port,
                  existing leaf (nine sinks against the fanout limit of 8,    region and stitched into a chain with its data input        chain and position of each of the 54 spare
                  or an enable behind a bank gate), and one outside the       tied, so that a change rewires only data and reset.         flops) and ``spare-report-fails``; the scan
-                 chains breaks full scan.                                                                                                 shift simulation on A1 in ``make checks``
+                 chains breaks full scan.                                                                                                shift simulation on A1 in ``make checks``
 ER-2   high      Copying resynthesized fan-in cones needs well over a        The patch reuses the routed netlist's nets, found by        ``eco/metal_patch.tcl`` and its report (spares
                  hundred gates of types that the spare mix lacks.            function: 45 gates and one flop; the status and AHB         used against those placed in each cluster);
                                                                              clusters are sized from that count.                         sign-off ``equiv`` of A1 against revision 2
@@ -83,10 +83,10 @@ ER-3   high      Antenna repair and refill add and move cells, which the     The
                  metal-only frozen check refuses.                            or by the router's layers, and never touches fill.          ``antenna`` and ``frozen`` (base layers) on A1
 ER-4   medium    Once spares are added make no longer rebuilds L19, and a    A0 replaces L19 (Block Specification, section 10); make     ``make base-check`` before the change, and
                  drifted base could pass, since the frozen check starts      compares the rebuilt A0 with ``eco/base.sha256`` before     ``base-check-fails`` on a base with one spare
-                 from the base that the same run built.                      the change runs.                                             cell moved
+                 from the base that the same run built.                      the change runs.                                            cell moved
 ER-5   medium    Three sign-offs side by side put the deciding run at risk   At most two sign-offs side by side, each with three jobs,   the clean ``make signoff`` of release 1.2 and
                  (the logic check failed after 3,341 s with two).            as in run R21; the clean run's time is recorded.            its time (README section 6)
-=====  ========  ==========================================================  ===========================================================  ==============================================
+=====  ========  ==========================================================  ==========================================================  ===============================================
 
 5 Review of the register clock gating and power recovery plan
 ==============================================================
@@ -95,9 +95,9 @@ The plan of release 1.3 (clock gates on register enables by synthesis, the
 outline derived again, A0, A1 and B rebuilt) was reviewed in the same way.
 Its findings are given in the following table.
 
-=====  ========  ==========================================================  ===========================================================  ==============================================
-Item   Severity  Failing case                                                Fix                                                          Covered by
-=====  ========  ==========================================================  ===========================================================  ==============================================
+=====  ========  ==========================================================  ==========================================================  ===============================================
+Item   Severity  Failing case                                                Fix                                                         Covered by
+=====  ========  ==========================================================  ==========================================================  ===============================================
 PR-1   high      The gated netlist fills the frozen outline to 52.1%, so     The outline is derived again from the gated netlist at      the floorplan step and ``make check-floorplan``
                  the floorplan step stops below the floor of 56%.            56% by the rule of the Block Specification, section 7.1:    (56.01%, 4,410 sites by 373 rows); global-
                                                                              4,410 sites by 373 rows, die 2,136.96 x 1,432.62 um.        route overflow of the narrower channels before
@@ -105,18 +105,18 @@ PR-1   high      The gated netlist fills the frozen outline to 52.1%, so     The
                                                                              scripts.
 PR-2   high      Synthesis ties the test pin of the gates that it infers,    A layout step after the scan swap connects every clock      ``make gate-test-pins`` and its failing case
                  so in shift the gated registers get no edge and the         gate's test pin to ``scan_en`` (625 moved, 640 in all).     in CI; the gate check in ``make checks`` on
-                 chains through them break; sign-off holds ``scan_en`` at                                                                 A0, A1 and B; the scan shift simulation
-                 0 and cannot see it.                                                                                                     through every chain on A0, A1 and B
+                 chains through them break; sign-off holds ``scan_en`` at                                                                A0, A1 and B; the scan shift simulation
+                 0 and cannot see it.                                                                                                    through every chain on A0, A1 and B
 PR-3   medium    The own equivalence proof compares library clock gates as   Synthesis writes its hints of the gated registers, and the  ``make equivalence`` (placed netlist) and
                  cells, so the proofs of revision 1 and revision 2 fail.     equivalence job takes library clock gates as enables with   ``equivalence-fails``, ``rev2-equivalence``
-                                                                             them (``tools/``).                                           and ``rev2-equivalence-fails``, all in CI
+                                                                             them (``tools/``).                                          and ``rev2-equivalence-fails``, all in CI
 PR-4   medium    The tree builder may leave a gate's net of up to ten        At most 8 bits stand behind one gate; a ``sg13g2_buf_4``    sign-off ``clocks`` and ``electrical`` on A0,
-                 registers without a tree, which breaks the fanout limit     goes behind every gate whose net has no tree (5 on A0;      A1 and B; ``make gating-checks`` (gating setup
-                 of 8 and the clock-pin slew of 150 ps.                      the builder gave the other 635 a tree).                     at slow after the tree) and its failing case;
-                                                                                                                                          ``make tree-report``
+                 registers without a tree, which breaks the fanout limit     goes behind every gate whose net has no tree (3 on A0;      A1 and B; ``make gating-checks`` (gating setup
+                 of 8 and the clock-pin slew of 150 ps.                      the builder gave the other 637 a tree).                     at slow after the tree) and its failing case;
+                                                                                                                                         ``make tree-report``
 PR-5   medium    The patch generator finds the clear of ``singular`` and     The registers that the patch reuses keep their              ``make change`` on the new A0 with the patch
                  the read data by the input cones of registers; once these   multiplexers, and the generator now finds the clear from    made again (all next-state checks pass), and
                  are gated it stops, and A1 and B cannot be built.           one to three terms and the read data pin by trial at each   sign-off ``equiv`` and ``rtl`` of A1 against
                                                                              pin of the register's cone; gates are chosen from the       revision 2 (run R28)
                                                                              enables' structure, not from activity.
-=====  ========  ==========================================================  ===========================================================  ==============================================
+=====  ========  ==========================================================  ==========================================================  ===============================================

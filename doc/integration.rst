@@ -493,19 +493,19 @@ enables (Block Specification, section 6.2), in the outline of section 2,
 which is smaller than that of release 1.2. A chip floorplan made for the
 abstract of release 1.2 must take the new size and pin positions.
 
-=========================  ===========================  ============================  ==============================================
-Item                       A0 (base, revision 1)        A1 (A-stepping)               B (B-stepping)
-=========================  ===========================  ============================  ==============================================
-Hold uncertainty           40 ps                        40 ps                         60 ps
-Setup uncertainty          250 ps                       250 ps                        250 ps
-Max data transition        1.0 ns                       1.0 ns                        0.75 ns
-``ID``                     0x414C4701                   0x414C4702                    0x414C4702
-Database folder            ``build/aligner``            ``build/aligner_rev2``        ``build/aligner_eco``
-Build                      ``make gds``                 ``make change``               ``make eco``
-Views                      ``make views``               ``make views                  ``make views BUILD=build/aligner_eco
-                                                        BUILD=build/aligner_rev2``    STEPPING=B``
-Sign-off configuration     ``signoff/aligner.toml``     ``signoff/aligner_rev2.toml`` ``signoff/aligner_eco.toml``
-=========================  ===========================  ============================  ==============================================
+=========================  ===========================  =============================  ==============================================
+Item                       A0 (base, revision 1)        A1 (A-stepping)                B (B-stepping)
+=========================  ===========================  =============================  ==============================================
+Hold uncertainty           40 ps                        40 ps                          60 ps
+Setup uncertainty          250 ps                       250 ps                         250 ps
+Max data transition        1.0 ns                       1.0 ns                         0.75 ns
+``ID``                     0x414C4701                   0x414C4702                     0x414C4702
+Database folder            ``build/aligner``            ``build/aligner_rev2``         ``build/aligner_eco``
+Build                      ``make gds``                 ``make change``                ``make eco``
+Views                      ``make views``               ``make views                   ``make views BUILD=build/aligner_eco
+                                                        BUILD=build/aligner_rev2``     STEPPING=B``
+Sign-off configuration     ``signoff/aligner.toml``     ``signoff/aligner_rev2.toml``  ``signoff/aligner_eco.toml``
+=========================  ===========================  =============================  ==============================================
 
 A0 is not delivered. It is the base that both steppings are made from, and
 its checksum is committed (``eco/base.sha256``), so that make refuses to

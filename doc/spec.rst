@@ -410,23 +410,23 @@ netlist) holds 640 clock gates: the 15 of the RTL and 625 on register
 enables, 531 of them with 8 bits and the rest with 3 to 7. Of the 5,040
 enable registers, 4,842 stand behind a gate, as given in the following table.
 
-=================  =====  ========  ===================  ===================  ==============
-Unit               Bits   Enables   Behind a gate on     Behind a gate of     Enable without
-                                    an enable            the RTL              a gate
-=================  =====  ========  ===================  ===================  ==============
-``u_solver``       2,347  1,598     1,586                0                    12
-``u_mac_array``    1,998  1,396     1,395                593                  1
-``u_weight``       1,653  1,488     1,488                0                    0
-``g_record``       432    0         0                    432                  0
-``u_ahb_regs``     269    255       96                   0                    159
-``u_median_scale`` 229    165       147                  0                    18
-``u_ctrl``         213    68        62                   0                    6
-``u_err_hist``     192    70        68                   0                    2
-``g_error``        64     0         0                    64                   0
-``g_hist``         64     0         0                    64                   0
-top and reset      12     0         0                    0                    0
-Total              7,473  5,040     4,842                1,153                198
-=================  =====  ========  ===================  ===================  ==============
+==================  =====  ========  ===================  ===================  ==============
+Unit                Bits   Enables   Behind a gate on     Behind a gate of     Enable without
+                                     an enable            the RTL              a gate
+==================  =====  ========  ===================  ===================  ==============
+``u_solver``        2,347  1,598     1,586                0                    12
+``u_mac_array``     1,998  1,396     1,395                593                  1
+``u_weight``        1,653  1,488     1,488                0                    0
+``g_record``        432    0         0                    432                  0
+``u_ahb_regs``      269    255       96                   0                    159
+``u_median_scale``  229    165       147                  0                    18
+``u_ctrl``          213    68        62                   0                    6
+``u_err_hist``      192    70        68                   0                    2
+``g_error``         64     0         0                    64                   0
+``g_hist``          64     0         0                    64                   0
+top and reset       12     0         0                    0                    0
+Total               7,473  5,040     4,842                1,153                198
+==================  =====  ========  ===================  ===================  ==============
 
 The MAC cells' accumulators stand behind both kinds: the gate of the cell and,
 after it, a gate on the accumulator's enable. Of the 198 enable bits without

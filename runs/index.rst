@@ -35,6 +35,10 @@ R22    A0 (L20, spares), whole       9a39c46   0.869     0         0.085      2,
 R23    A1 metal change, whole        bbe6440   0.869     0         0.085      n/a       0      999,493
 R24    B ECO on A1, whole            bbe6440   0.869     0         0.071      n/a       0      1,000,177
 R25    release bars, A0, A1 and B    5a1399a   0.869     0         0.085      n/a       0      999,493
+R26    gated trials, partial         5f03fc2   1.018     0         0.079      1,399     n/a    970,890
+R27    A0 (L21, gated), whole        369c8e9   1.001     0         0.068      1,543     0      975,720
+R28    A1 metal change, whole        369c8e9   1.001     0         0.068      n/a       0      975,720
+R29    B ECO on A1, whole            369c8e9   1.003     0         0.072      n/a       0      979,600
 =====  ============================  ========  ========  ========  =========  ========  =====  ==========
 
 Runs are numbered R01 upwards and layouts L1 upwards, so that a run names
@@ -51,7 +55,9 @@ figures of R10, R15, R20 and R24 are at the B-stepping's 60 ps of uncertainty,
 all others at 40 ps. R19 and R20 failed only the logic check, which passed
 alone on the same layout and in R21. R23 failed only the logic check, run
 side by side with R24. Layout L20 is the base A0 of release 1.2, and A1 and
-B are made from it without placing a cell of A0 anew.
+B are made from it without placing a cell of A0 anew. Layout L21 is the base
+A0 of release 1.3, with clock gates on register enables in a smaller outline.
+check, as R23 did.
 R07's area is the cell
 area that the hold-buffer check read on layout L3, whose netlist L4 changes
 only by its slew repair. R01's slack is the synthesis estimate with ideal
