@@ -28,7 +28,7 @@ export NETLIST   := $(BUILD)/1_synth.v
 
 .PHONY: all synth floorplan global-place place cts route finish gds check-floorplan check-placed check-floorplan-fails density \
         check-flow ci-flow ci bench-gating bench-gating-fails tree-report crossings equivalence equivalence-fails equivalence-routed equivalence-routed-fails signoff signoff-timing checks checks-fail early picture final-picture congestion-map \
-        tool-versions clean FORCE
+        tool-versions stage-cells clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -333,6 +333,10 @@ tree-report: $(BUILD)/6_final.def
 	CORNER=fast DB=$(BUILD)/6_final.odb $(LAYOUT_RUN) scripts/tree_levels.tcl > $(BUILD)/tree_levels_final_fast.txt
 
 # Nets across the spine's edges by channel arm and bus
+# Cells and area that each layout stage added, removed and resized
+stage-cells: $(BUILD)/6_final.def
+	$(PYTHON) scripts/stage_cells.py $(BUILD) | tee $(BUILD)/stage_cells.txt
+
 crossings: $(BUILD)/4_cts.odb
 	$(PYTHON) scripts/crossing_buses.py $(BUILD)/4_cts.def $(BUILD)/2_floorplan_regions.tcl > $(BUILD)/crossing_buses.txt
 
