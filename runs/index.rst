@@ -39,6 +39,7 @@ R26    gated trials, partial         5f03fc2   1.018     0         0.079      1,
 R27    A0 (L21, gated), whole        369c8e9   1.001     0         0.068      1,543     0      975,720
 R28    A1 metal change, whole        369c8e9   1.001     0         0.068      n/a       0      975,720
 R29    B ECO on A1, whole            369c8e9   1.003     0         0.072      n/a       0      979,600
+R30    release bars, A0, A1 and B    19eae6c   1.001     0         0.068      n/a       0      975,720
 =====  ============================  ========  ========  ========  =========  ========  =====  ==========
 
 Runs are numbered R01 upwards and layouts L1 upwards, so that a run names
@@ -57,7 +58,8 @@ alone on the same layout and in R21. R23 failed only the logic check, run
 side by side with R24. Layout L20 is the base A0 of release 1.2, and A1 and
 B are made from it without placing a cell of A0 anew. Layout L21 is the base
 A0 of release 1.3, with clock gates on register enables in a smaller outline.
-check, as R23 did.
+R26's figures are those of its third trial. R29 failed only the logic
+check, as R23 did, and passed it in R30; R30's figures are those of A0.
 R07's area is the cell
 area that the hold-buffer check read on layout L3, whose netlist L4 changes
 only by its slew repair. R01's slack is the synthesis estimate with ideal
