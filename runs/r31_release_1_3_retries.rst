@@ -34,8 +34,8 @@ Routed A0 proved in two steps
 the placed netlist against the RTL (library clock gates taken as enables,
 with the synthesis hints) and the routed netlist against the placed one
 (registers paired by name, the SRAM clock gate copies paired with their
-sources). Both ended ``EQUIVALENT (exit 0)``; the second dropped the 42,708
-fill cells of the routed netlist. ``make equivalence-routed-fails`` then
+sources). Both proved the netlists equal (exit 0); the second dropped the
+42,708 fill cells of the routed netlist. ``make equivalence-routed-fails`` then
 inverted the driver of ``smp_ready`` in a copy of the routed netlist and
 passed in 17 s: the check ended in exit 2 with ``smp_ready`` as the only
 point that differs.
@@ -45,7 +45,7 @@ Direct proof of A1
 
 The placed job (``tools/eqcheck.yaml``, the A0 synthesis hints) with copies
 of a clock gate allowed to pair with their source was run once on the routed
-A1 netlist against the revision 2 RTL. It ended ``INCONCLUSIVE (exit 2)``
+A1 netlist against the revision 2 RTL. It ended without an answer (exit 2)
 when its wall budget of 900 s ran out, as the direct runs on L11 and L20 did.
 A1 and B stay proved by sign-off's ``equiv`` check against the revision 2
 netlist and its ``rtl`` check against the revision 2 RTL (run R30).
