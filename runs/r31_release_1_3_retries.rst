@@ -43,10 +43,12 @@ point that differs.
 Direct proof of A1
 ==================
 
-The placed job (``tools/eqcheck.yaml``, the A0 synthesis hints) with copies
+The placed job of ``make equivalence`` (with the A0 synthesis hints) with copies
 of a clock gate allowed to pair with their source was run once on the routed
 A1 netlist against the revision 2 RTL. It ended without an answer (exit 2)
-when its wall budget of 900 s ran out, as the direct runs on L11 and L20 did.
+when its wall budget of 900 s ran out. The direct runs on L11 (the routed A
+against the RTL) and L20 (A1 against the revision 2 netlist) had also ended
+without an answer.
 A1 and B stay proved by sign-off's ``equiv`` check against the revision 2
 netlist and its ``rtl`` check against the revision 2 RTL (run R30).
 
