@@ -109,7 +109,9 @@ PR-2   high      Synthesis ties the test pin of the gates that it infers,    A l
                  0 and cannot see it.                                                                                                    through every chain on A0, A1 and B
 PR-3   medium    The own equivalence proof compares library clock gates as   Synthesis writes its hints of the gated registers, and the  ``make equivalence`` (placed netlist) and
                  cells, so the proofs of revision 1 and revision 2 fail.     equivalence job takes library clock gates as enables with   ``equivalence-fails``, ``rev2-equivalence``
-                                                                             them (``tools/``).                                          and ``rev2-equivalence-fails``, all in CI
+                                                                             them (``tools/``).                                          and ``rev2-equivalence-fails``, all in CI;
+                                                                                                                                         the routed A0 by ``make equivalence-routed``
+                                                                                                                                         and its failing case (run R31)
 PR-4   medium    The tree builder may leave a gate's net of up to ten        At most 8 bits stand behind one gate; a ``sg13g2_buf_4``    sign-off ``clocks`` and ``electrical`` on A0,
                  registers without a tree, which breaks the fanout limit     goes behind every gate whose net has no tree (3 on A0;      A1 and B; ``make gating-checks`` (gating setup
                  of 8 and the clock-pin slew of 150 ps.                      the builder gave the other 637 a tree).                     at slow after the tree) and its failing case;
