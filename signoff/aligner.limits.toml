@@ -67,11 +67,12 @@ load_ff = 20
 figure = "bench_iteration_cycles"
 max = 15500
 
-# Outline fixed at RTL freeze: 858,353 um2 of standard cells entering
-# placement at 56% starting utilization, plus 1,559,020 um2 of macros, at 1.5:1
+# Outline derived again for the netlist with clock gates on register
+# enables: 798,469 um2 of standard cells entering placement at 56% starting
+# utilization, plus 1,559,020 um2 of macros, at 1.5:1
 [[goal]]
 figure = "die_area_um2"
-max = 3170000
+max = 3062000
 
 [[goal]]
 figure = "die_aspect_ratio"
