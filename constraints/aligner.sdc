@@ -8,6 +8,11 @@ if {![info exists sdc_mode]} { set sdc_mode func }
 if {![info exists ::stepping]} {
     set ::stepping [expr {[info exists ::env(STEPPING)] ? $::env(STEPPING) : "A"}]
 }
+# Speed grade: 115 (A0, A1 and B) or 130 (the 130 MHz grade), from the
+# sign-off mode's variables or from GRADE in the flow
+if {![info exists ::grade]} {
+    set ::grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : "115"}]
+}
 set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 
 # ----------------------------------------------------------------------------
@@ -17,7 +22,7 @@ if {$sdc_mode eq "shift"} {
     set core_period 40.0
     set ahb_period  40.0
 } else {
-    set core_period 8.695
+    set core_period [dict get {115 8.695 130 7.692} $::grade]
     set ahb_period  12.5
 }
 
@@ -132,8 +137,9 @@ if {$sdc_mode ne "shift"} {
 # Chains 0 to 6 shift on core_clk and chain 7 on ahb_clk. The tester's budget
 # is 2.0 ns at each scan port in both modes. The ports are timed in mission
 # mode too, where a quarter of the 40 ns shift period (10 ns) would exceed the
-# 8.695 ns core period, so the budget is set from the mission clock and leaves
-# the first and last stage of each chain 6.7 ns of it.
+# core period (8.695 ns, or 7.692 ns in the 130 MHz grade), so the budget is
+# set from the mission clock and leaves the first and last stage of each
+# chain 6.7 ns of it (5.7 ns in the grade).
 set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay  {*}$core_outside -max 2.0 $core_scan_in

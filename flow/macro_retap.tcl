@@ -3,12 +3,12 @@
 # ============================================================================
 # The chains of flow/macro_tap.tcl were tuned on placement estimates, which
 # misjudge the long tree wires by up to 0.7 ns. Each SRAM whose advance on
-# extracted wires lies more than 90 ps off 0.5 ns gets one buffer more or
-# less at the tap end of its chain. A chain of two buffers that is still late
-# moves to an earlier tree net with room under the fanout limit. The edits
-# are placed and routed in place, so the layout needs no new route.
+# extracted wires lies more than 90 ps off macro_advance (flow/setup.tcl)
+# gets one buffer more or less at the tap end of its chain. A chain of two
+# buffers that is still late moves to an earlier tree net with room under the
+# fanout limit. The edits are placed and routed in place, so the layout needs
+# no new route.
 
-set macro_advance   0.5
 set advance_band    0.09
 set tap_reach       800.0
 set block           [ord::get_db_block]

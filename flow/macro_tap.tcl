@@ -4,11 +4,10 @@
 # Each SRAM clock pin shares its clock gate with the read registers. Each
 # SRAM gets a copy of that gate of its own, with the same enable and test
 # enable, placed at its clock pins,
-# whose clock comes from the tree net that arrives about 0.5 ns (slow
-# corner) ahead of the mean register arrival. The read registers stay on
-# the original gate.
+# whose clock comes from the tree net that arrives about macro_advance
+# (flow/setup.tcl; slow corner) ahead of the mean register arrival. The read
+# registers stay on the original gate.
 
-set macro_advance 0.5
 source [file join [file dirname [info script]] clock_distance.tcl]
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]

@@ -55,6 +55,23 @@ if {[info exists ::timing_corners]} {
 # ----------------------------------------------------------------------------
 # Settings by stage
 # ----------------------------------------------------------------------------
+# Speed grade: 115 for A0, A1 and B, 130 for the 130 MHz grade. The grade
+# sets the core period (constraints/aligner.sdc) and the SRAM clock advance.
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : "115"}]
+
+# SRAM clock advance at the slow corner: how far each SRAM clock pin leads
+# the mean register arrival of core_clk. The tap step (macro_tap.tcl), the
+# routed retap step (macro_retap.tcl) and the project's check
+# (scripts/clock_tree.tcl) read it. The grade keeps 0.5 ns: with its read
+# registers under their data output pins the read paths met 7.692 ns by
+# +0.215 ns at placement before any advance (Block Specification, section
+# 6.1, gives the derivation).
+set macro_advance [dict get {115 0.5 130 0.5} $grade]
+
+# Each SRAM read register placed under its data output pin
+# (flow/read_registers.tcl), in the grade; A0 keeps its placement.
+set read_registers_at_pins [dict get {115 0 130 1} $grade]
+
 # Floorplan
 # Outline of release 1.3 (Block Specification, section 7.1), derived from the
 # netlist with clock gates on register enables: 4,410 sites by 373 rows, which

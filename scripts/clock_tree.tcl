@@ -4,13 +4,13 @@
 # One corner and one mode a session (CORNER slow or fast, MODE func or
 # shift), on extracted parasitics of the final database. In mode func at
 # the slow corner every SRAM clock pin must lead the mean register arrival
-# of core_clk by ADVANCE_TARGET (0.5 ns) within ADVANCE_TOLERANCE (0.15 ns),
-# and at the slow corner the registers of each clock must lie within
-# SKEW_LIMIT (0.2 ns) of each other.
+# of core_clk by ADVANCE_TARGET (by default the grade's macro_advance of
+# flow/setup.tcl) within ADVANCE_TOLERANCE (0.15 ns), and at the slow corner
+# the registers of each clock must lie within SKEW_LIMIT (0.2 ns) of each
+# other.
 
 set check_corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set mode   [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
-set target    [expr {[info exists ::env(ADVANCE_TARGET)] ? $::env(ADVANCE_TARGET) : 0.5}]
 set tolerance [expr {[info exists ::env(ADVANCE_TOLERANCE)] ? $::env(ADVANCE_TOLERANCE) : 0.15}]
 set skew_limit [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : 0.2}]
 set timing_corners [dict create $check_corner [dict get {
@@ -19,6 +19,7 @@ set timing_corners [dict create $check_corner [dict get {
 } $check_corner]]
 
 source [file join [file dirname [info script]] .. flow setup.tcl]
+set target [expr {[info exists ::env(ADVANCE_TARGET)] ? $::env(ADVANCE_TARGET) : $macro_advance}]
 read_db $build_dir/6_final.odb
 set ::clock_tree_built 1
 read_sdc $sdc_dir/$mode.sdc
