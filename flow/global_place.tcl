@@ -19,6 +19,9 @@ set_dont_touch $tie_nets
 # region budget of 65%, which the R0 gap passed (65.8% at start) without it.
 global_placement -density $place_density -timing_driven -routability_max_density $place_density
 source [file join [file dirname [info script]] bank_crossings.tcl]
+if {$read_registers_at_pins} {
+    source [file join [file dirname [info script]] read_registers.tcl]
+}
 
 # ----------------------------------------------------------------------------
 # Spare cells
