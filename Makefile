@@ -16,6 +16,13 @@ STAMPS      := $(BUILD)/stamps
 MACROS      := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist
 PYTHON      ?= python3
 
+# Speed grade of the database in BUILD: 115 for A0, A1 and B, 130 for the
+# 130 MHz grade (make grade). The constraints and flow/setup.tcl read it, and
+# STEPPING picks the rules (A, or B for the B-stepping and the grade).
+GRADE       ?= 115
+STEPPING    ?=
+export GRADE
+
 include tools/tools.mk
 
 RTL         := $(shell sed -e 's/[\#/][\#/].*//' -e '/^\s*$$/d' $(FILE_LIST) 2>/dev/null)
@@ -40,13 +47,13 @@ all: place
 define stamp
 $(STAMPS)/$(1).sha: FORCE | $(2)
 	@mkdir -p $(STAMPS)
-	@cat $(3) | sha256sum > $$@.new
+	@{ echo "grade $(GRADE) stepping $(STEPPING)"; cat $(3); } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
 endef
 
 $(eval $(call stamp,synth,,$(FILE_LIST) $(RTL) tools/synth.tcl $(SDC)))
 $(eval $(call stamp,floorplan,$(BUILD)/1_synth.v,$(BUILD)/1_synth.v $(SETTINGS) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(SDC)))
-$(eval $(call stamp,global_place,$(BUILD)/2_floorplan.odb,$(BUILD)/2_floorplan.odb $(SETTINGS) flow/global_place.tcl flow/bank_crossings.tcl flow/spare_cells.tcl flow/scan_stitch.tcl $(SDC)))
+$(eval $(call stamp,global_place,$(BUILD)/2_floorplan.odb,$(BUILD)/2_floorplan.odb $(SETTINGS) flow/global_place.tcl flow/bank_crossings.tcl flow/read_registers.tcl flow/spare_cells.tcl flow/scan_stitch.tcl $(SDC)))
 $(eval $(call stamp,place,$(BUILD)/3_1_global_place.odb,$(BUILD)/3_1_global_place.odb $(SETTINGS) flow/detail_place.tcl flow/tie_share.tcl $(SDC)))
 $(eval $(call stamp,cts,$(BUILD)/3_place.odb,$(BUILD)/3_place.odb $(SETTINGS) flow/cts.tcl flow/gated_buffers.tcl flow/macro_tap.tcl flow/clock_distance.tcl flow/hold_shift.tcl $(SDC)))
 $(eval $(call stamp,route,$(BUILD)/4_cts.odb,$(BUILD)/4_cts.odb $(SETTINGS) flow/route.tcl $(SDC)))
@@ -219,34 +226,37 @@ early: $(BUILD)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.def
 
 # The whole sign-off runs once per layout, the timing groups between layouts.
-# Three databases are built first: the revision 1 base A0, the revision 2
-# A-stepping A1 made from it through metal alone, and the B-stepping ECO on
-# A1. Each is signed off on its own configuration and checked by the
-# project's scripts, and every step runs even after a failure. At most two
-# sign-offs run side by side, each with three jobs, since the logic check
-# timed out with two side by side and other work on the machine (layout
-# L19). SIGNOFF_FLAGS passes --release or --record to each.
+# Four databases are built first: the revision 1 base A0, the revision 2
+# A-stepping A1 made from it through metal alone, the B-stepping ECO on A1,
+# and the 130 MHz grade. The three released ones must equal their committed
+# checksums before any sign-off starts. Each database is signed off on its
+# own configuration and checked by the project's scripts, and every step
+# runs even after a failure. At most two sign-offs run side by side, each
+# with three jobs, since the logic check timed out with two side by side and
+# other work on the machine (layout L19): A0 then B in one line, A1 then the
+# grade in the other. SIGNOFF_FLAGS passes --release or --record to each.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 3
 signoff_run = signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) --out build/signoff-$(2) -j $(SIGNOFF_JOBS) > build/signoff-$(2).log 2>&1
 
-signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.png $(BUILD_REV2)/6_final.gds $(BUILD_ECO)/6_final.gds rev2-synth
+signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.png $(BUILD_REV2)/6_final.gds $(BUILD_ECO)/6_final.gds rev2-synth grade released-check
 	status=0; start=$$(date +%s); \
-	$(call signoff_run,$(DESIGN),A0) & first=$$!; \
-	$(call signoff_run,$(DESIGN)_rev2,A1) & second=$$!; \
+	( s=0; $(call signoff_run,$(DESIGN),A0) || s=1; $(call signoff_run,$(DESIGN)_eco,B) || s=1; exit $$s ) & first=$$!; \
+	( s=0; $(call signoff_run,$(DESIGN)_rev2,A1) || s=1; GRADE=130 $(call signoff_run,$(DESIGN)_130,130) || s=1; exit $$s ) & second=$$!; \
 	wait $$first || status=1; \
-	$(call signoff_run,$(DESIGN)_eco,B) & third=$$!; \
 	wait $$second || status=1; \
-	wait $$third || status=1; \
-	tail -n 3 build/signoff-A0.log build/signoff-A1.log build/signoff-B.log; \
+	tail -n 3 build/signoff-A0.log build/signoff-A1.log build/signoff-B.log build/signoff-130.log; \
 	echo "sign-offs: $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	$(MAKE) worst-paths || status=1; \
 	$(MAKE) gating-checks gating-checks-fails || status=1; \
 	$(MAKE) spare-report || status=1; \
+	$(GRADE_MAKE) spare-report || status=1; \
 	$(MAKE) layer-changes || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) checks BUILD=$(BUILD_REV2) -o $(BUILD_REV2)/6_final.gds || status=1; \
 	STEPPING=B $(MAKE) checks BUILD=$(BUILD_ECO) -o $(BUILD_ECO)/6_final.gds || status=1; \
+	$(GRADE_MAKE) checks || status=1; \
+	$(MAKE) released-check || status=1; \
 	exit $$status
 
 # Setup at the slow corner in mode func and hold at the fast corner in both
@@ -254,12 +264,12 @@ signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.png $(BUILD_REV2)/6_final.gds $(B
 # rebuilt first, so that the tables match the sign-off reports.
 .PHONY: worst-paths
 
-# $(1) stepping, $(2) database folder, $(3) sign-off folder
+# $(1) stepping, $(2) database folder, $(3) sign-off folder, $(4) grade if not 115
 define WORST_PATHS
 	@mkdir -p $(2)/logs
 	for run in setup:func:slow:slow_1p08V_125C hold:func:fast:fast_1p32V_m40C hold:shift:fast:fast_1p32V_m40C; do \
 	    IFS=: read check mode corner pvt <<< "$$run"; \
-	    STEPPING=$(1) BUILD_DIR=$(2) CHECK=$$check MODE=$$mode CORNER=$$corner SPEF=$(3)/parasitics/$$pvt.spef \
+	    GRADE=$(or $(4),115) STEPPING=$(1) BUILD_DIR=$(2) CHECK=$$check MODE=$$mode CORNER=$$corner SPEF=$(3)/parasitics/$$pvt.spef \
 	        REPORT=$(2)/worst_paths_$${check}_$${mode}_$${corner}.txt $(LAYOUT_RUN) scripts/worst_paths.tcl \
 	        2>&1 | tee $(2)/logs/worst_paths_$${check}_$${mode}_$${corner}.log || exit 1; \
 	done
@@ -269,6 +279,7 @@ worst-paths:
 	$(call WORST_PATHS,A,$(BUILD),build/signoff-A0)
 	$(call WORST_PATHS,A,$(BUILD_REV2),build/signoff-A1)
 	$(call WORST_PATHS,B,$(BUILD_ECO),build/signoff-B)
+	$(call WORST_PATHS,B,$(BUILD_130),build/signoff-130,130)
 
 # Clock gating setup checks at slow after the tree, on each database's
 # sign-off parasitics; the failing case asks for 10 ns of slack.
@@ -279,6 +290,7 @@ gating-checks:
 	$(call gating_check,$(BUILD),build/signoff-A0)
 	STEPPING=A $(call gating_check,$(BUILD_REV2),build/signoff-A1)
 	STEPPING=B $(call gating_check,$(BUILD_ECO),build/signoff-B)
+	GRADE=130 STEPPING=B $(call gating_check,$(BUILD_130),build/signoff-130)
 
 gating-checks-fails:
 	! LEAST_SLACK=10 $(call gating_check,$(BUILD),build/signoff-A0)
@@ -388,6 +400,61 @@ signoff-eco: $(BUILD_ECO)/6_final.gds
 	STEPPING=B $(MAKE) checks BUILD=$(BUILD_ECO) -o $(BUILD_ECO)/6_final.gds || status=1; \
 	exit $$status
 
+
+# ----------------------------------------------------------------------------
+# 130 MHz grade
+# ----------------------------------------------------------------------------
+# The revision 2 RTL built anew as a full-layer database in the outline,
+# pins, macro places, grid and spare clusters of release 1.3, at a core
+# period of 7.692 ns on the B-stepping's rules (60 ps hold uncertainty,
+# 0.75 ns slew) and with its own SRAM clock advance (flow/setup.tcl). The
+# stages above run in its own folder: make grade builds it, and make
+# grade-TARGET runs TARGET there (grade-place, grade-checks,
+# grade-equivalence and so on).
+BUILD_130  ?= build/$(DESIGN)_130
+GRADE_MAKE  = $(MAKE) GRADE=130 STEPPING=B BUILD=$(BUILD_130) FILE_LIST=$(REV2)/rtl/files.f
+
+.PHONY: grade signoff-130
+grade: rev2
+	$(GRADE_MAKE) $(BUILD_130)/6_final.gds $(BUILD_130)/6_final.png
+
+grade-%: rev2
+	$(GRADE_MAKE) $*
+
+signoff-130: grade
+	status=0; \
+	GRADE=130 signoff run signoff/$(DESIGN)_130.toml $(SIGNOFF_FLAGS) --out build/signoff-130 -j 4 || status=1; \
+	$(GRADE_MAKE) checks || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Released databases
+# ----------------------------------------------------------------------------
+# A0, A1 and B of release 1.3 stay as released: each rebuilt DEF and netlist
+# must equal its committed checksum (eco/base.sha256, eco/rev2.sha256,
+# eco/eco.sha256). make signoff compares all three before the sign-offs
+# start and again at the end.
+RELEASED := $(BUILD):eco/base.sha256 $(BUILD_REV2):eco/rev2.sha256 $(BUILD_ECO):eco/eco.sha256
+
+.PHONY: released-check released-check-fails
+released-check: $(BUILD)/6_final.def $(BUILD_REV2)/6_final.def $(BUILD_ECO)/6_final.def
+	for pair in $(RELEASED); do \
+	    (cd $${pair%%:*} && sha256sum --check --strict $(CURDIR)/$${pair##*:}) || exit 1; \
+	done
+
+# A copy of A1 with one filler moved and a copy of B with one net renamed in
+# its netlist must each fail their comparison.
+released-check-fails: $(BUILD_REV2)/6_final.def $(BUILD_ECO)/6_final.def
+	@mkdir -p build/released_fails/A1 build/released_fails/B
+	cp $(BUILD_REV2)/6_final.v build/released_fails/A1/
+	sed -E 's/^( *- FILLER_0_0 .* PLACED \( )([0-9]+) /\11\2 /' \
+	    $(BUILD_REV2)/6_final.def > build/released_fails/A1/6_final.def
+	! cmp -s $(BUILD_REV2)/6_final.def build/released_fails/A1/6_final.def
+	! (cd build/released_fails/A1 && sha256sum --check --strict $(CURDIR)/eco/rev2.sha256)
+	cp $(BUILD_ECO)/6_final.def build/released_fails/B/
+	sed '0,/ smp_ready/s// smp_ready_renamed/' $(BUILD_ECO)/6_final.v > build/released_fails/B/6_final.v
+	! cmp -s $(BUILD_ECO)/6_final.v build/released_fails/B/6_final.v
+	! (cd build/released_fails/B && sha256sum --check --strict $(CURDIR)/eco/eco.sha256)
 
 # ----------------------------------------------------------------------------
 # Hand-off views
