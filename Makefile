@@ -153,7 +153,8 @@ ci:
 	    early="signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_1_global_place.def --out $(BUILD)/signoff-early" \
 	    rev2-model="$(MAKE) rev2 && cd $(REV2) && $(PYTHON) -m pytest -q model" \
 	    rev2-function="$(MAKE) rev2 && signoff run signoff/$(DESIGN)_rev2.toml --only lock,design,bench,coverage --out $(BUILD)/signoff-ci-rev2" \
-	    rev2-equivalence="$(MAKE) rev2-equivalence rev2-equivalence-fails"
+	    rev2-equivalence="$(MAKE) rev2-equivalence rev2-equivalence-fails" \
+	    grade-early="$(MAKE) grade-check-placed && signoff run signoff/$(DESIGN)_130.toml --early $(BUILD_130)/3_place.def --out $(BUILD)/signoff-early-130"
 
 # ----------------------------------------------------------------------------
 # Test pins of the clock gates
