@@ -122,3 +122,39 @@ PR-5   medium    The patch generator finds the clear of ``singular`` and     The
                                                                              pin of the register's cone; gates are chosen from the       revision 2 (run R28)
                                                                              enables' structure, not from activity.
 =====  ========  ==========================================================  ==========================================================  ===============================================
+
+
+6 Review of the 130 MHz speed grade plan
+========================================
+
+The plan of release 1.4 (a second speed grade at 130 MHz, built from the
+revision 2 RTL as a new full-layer database in the outline of release 1.3,
+on the B-stepping's rules) was reviewed in the same way. Its findings are
+given in the following table.
+
+=====  ========  ==========================================================  ==========================================================  ===============================================
+Item   Severity  Failing case                                                Fix                                                         Covered by
+=====  ========  ==========================================================  ==========================================================  ===============================================
+SG-1   high      The routed retap step sets its own advance of 0.5 ns and    The advance is one setting, ``macro_advance`` in            the grade's retap log and ``make grade-checks``
+                 pulls every SRAM chain back into 0.5 +- 0.09 ns, so an      ``flow/setup.tcl``, read by the tap step, the retap step    (advance check at the grade's setting) on the
+                 advance raised in the tap step alone is undone on the       and the advance check (``scripts/clock_tree.tcl``); 0.5 ns  routed grade; ``make released-check`` (A0, A1
+                 routed database.                                            for A0, A1 and B and the grade's own entry for the grade.   and B equal their checksums) and
+                                                                                                                                         ``checks-fail`` (advance aim of 2.0 ns fails)
+SG-2   medium    Limits taken from the B-stepping's file carry the ECO's     The grade's limits (``signoff/aligner_130.limits.toml``)    ``signoff validate`` of the grade's limits and
+                 frozen table and moved-cells goal, which fail on a          come from the A-stepping's, with 60 ps hold uncertainty,    configuration; the grade's sign-off (runs R33
+                 database placed anew.                                       0.75 ns slew and 7.692 ns, without the frozen table and     and R34)
+                                                                             the moved-cells goal; its configuration has no
+                                                                             ``[frozen]`` table.
+SG-3   medium    A0's checksum alone does not show that A1 and B are         A1 and B get committed checksums (``eco/rev2.sha256``,      ``make released-check`` before and after the
+                 unchanged when the grade's settings change a shared         ``eco/eco.sha256``) beside A0's, compared by ``make         sign-offs of ``make signoff``;
+                 input of the metal-only change or the ECO.                  released-check`` before the sign-offs of ``make signoff``   ``released-check-fails`` (a moved filler in A1,
+                                                                             and again at its end.                                       a renamed net in B); A0, A1 and B rebuilt with
+                                                                                                                                         the grade's files (run R32)
+SG-4   medium    An advance of 0.9 ns costs the SRAM enables and the gate    The advance is set from the grade's read paths at           ``scripts/sram_paths.tcl`` at placement and on
+                 copies' enables more than the read paths gain, and the      placement plus a margin, capped by the enables' slack; the  the routed grade (runs R32, R33); ``make
+                 solver's path gains nothing from it.                        solver's path is worked on its own.                         gating-checks`` on the grade
+SG-5   low       Wrong figures steered the checks: up to 1.27 ns of SRAM     The Block Specification, section 12.3, gives the slow       the Block Specification, section 12.3; the
+                 input setup, a tree on every gate, and a die goal of        Liberty's figures, the 3 gates behind a buffer and the 14   grade's sign-off judges the die goal of
+                 3,062,000 um2 called release 1.3's while both limits        gate copies on tuned chains (kept out of any change of the  3,062,000 um2
+                 files held 3,170,000 um2.                                   tree); the die goal is tightened in the locked files.
+=====  ========  ==========================================================  ==========================================================  ===============================================

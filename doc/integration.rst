@@ -193,6 +193,22 @@ The change from A0 to A1 and the ECO of the B-stepping both keep the clock
 tree. The view check of B reads the same figures within 3 ps (2.204, 1.399
 and 0.942 ns for ``core_clk``).
 
+The 130 MHz grade (section 10) has a clock tree of its own. Its mean
+arrivals, as its view check reads them, are given in the following table.
+Its SRAM clock advance is 0.5 ns at the slow corner, as in A1 and B (0.457
+to 0.549 ns after the tree).
+
+=========  ============  ==================
+Corner     Clock         Mean arrival (ns)
+=========  ============  ==================
+slow       ``core_clk``  2.429
+slow       ``ahb_clk``   0.436
+typical    ``core_clk``  1.532
+typical    ``ahb_clk``   0.281
+fast       ``core_clk``  1.024
+fast       ``ahb_clk``   0.195
+=========  ============  ==================
+
 5.3 Resets
 ----------
 
@@ -526,3 +542,35 @@ views of B therefore carry 60 ps and 0.75 ns in their SDC, from which their
 models are written. A1 and B are proved equivalent to the revision 2 RTL by
 sign-off's equivalence check against the revision 2 netlist
 (``make rev2-synth``) and its logic check against the revision 2 RTL.
+
+10 The 130 MHz grade
+====================
+
+The 130 MHz grade is a fourth database, of revision 2 like A1 and B, for an
+SoC that clocks the block at 130 MHz (7.692 ns). It is built anew from the
+revision 2 RTL in the outline, pin positions, macro places, power grid and
+spare clusters of release 1.3, so its abstract (LEF) has the same size,
+pins and straps as A1's and B's, and a chip floorplan made for A1 takes it
+unchanged. Its netlist, parasitics, timing models and clock arrivals
+(section 5.2) are its own. It is signed off on the B-stepping's rules (60 ps
+hold uncertainty, 0.75 ns data transition) at 7.692 ns, with the port
+budgets of section 6 in ns unchanged. ``ID`` reads 0x414C4702 as in A1 and
+B: the grade is told apart by the chip's part number.
+
+=========================  ==============================================================
+Item                       130 MHz grade
+=========================  ==============================================================
+Core clock                 130 MHz (7.692 ns) in ``func``, 25 MHz (40 ns) in ``shift``
+AHB clock                  80 MHz (12.5 ns) in ``func``, 25 MHz (40 ns) in ``shift``
+Hold uncertainty           60 ps
+Max data transition        0.75 ns
+Database folder            ``build/aligner_130``
+Build                      ``make grade``
+Views                      ``make grade-views``
+Sign-off configuration     ``signoff/aligner_130.toml``
+=========================  ==============================================================
+
+Its views carry the period of 7.692 ns in their SDC (``aligner_func.sdc``),
+from which its models are written. The view check read the grade's models
+back in both modes at the three corners, 7 of 7, with the models within
+5.8 ps of the block, and its failing cases failed as they should.

@@ -339,8 +339,11 @@ shift mode both clocks run at 25 MHz (40 ns).
 The core clock tree feeds the macro clock pins from an early tap, so that the
 macros are clocked about 0.5 ns (slow corner) ahead of the mean register
 arrival. This gives the read paths 0.5 ns and takes the same amount from the
-macro input hold at the slow corner. At the fast corner the advance is only
-about 0.25 ns, so the macro inputs still need one or two delay cells each.
+setup of the macro inputs, whose hold margin it adds to. At the fast corner
+the advance is only about 0.25 ns, so the macro inputs still need one or two
+delay cells each. The advance is one setting of the flow (``macro_advance``
+in ``flow/setup.tcl``), read by the tap step, the routed retap step and the
+project's advance check; the 130 MHz grade (section 12) has its own entry.
 
 6.2 Clock gates
 ---------------
@@ -792,3 +795,127 @@ TopMetal1 and TopVia1 masks.
 The router reroutes every net that gains a pin as a whole and moves
 neighbouring wires aside, so the metal and via masks from Metal1 to Metal5
 change. The base layers, TopVia1 and TopMetal1 do not.
+
+
+12 130 MHz Speed Grade
+======================
+
+The 130 MHz grade serves an SoC whose sensor runs at a 65 MHz pixel clock:
+the block then runs at twice that clock, shared with the warper. It is the
+revision 2 function of A1 and B, built anew as a full-layer database in the
+outline of release 1.3, and it is told apart from the 115 MHz parts by the
+chip's part number, not by a register (``ID`` and ``STATUS`` are those of
+revision 2). ``make grade`` builds it in ``build/aligner_130`` and
+``signoff/aligner_130.toml`` signs it off. A0, A1 and B stay as released:
+their DEFs and netlists must equal the committed checksums
+(``eco/base.sha256``, ``eco/rev2.sha256``, ``eco/eco.sha256``).
+
+12.1 Clocks and rules
+---------------------
+
+The grade's clocks are given in the following table. Its rules are the
+B-stepping's (section 10.1): setup uncertainty 250 ps, hold uncertainty
+60 ps, data transition limit 0.75 ns and the 5% derate of section 8. Setup
+must pass at the slow corner and hold at the slow, typical and fast
+corners, in modes ``func`` and ``shift``.
+
+============  ===========  ========  ===========  ========================
+Clock         Frequency    Period    Shift mode   Uncertainty setup / hold
+============  ===========  ========  ===========  ========================
+``core_clk``  130 MHz      7.692 ns  40 ns        250 ps / 60 ps
+``ahb_clk``   80 MHz       12.5 ns   40 ns        250 ps / 60 ps
+============  ===========  ========  ===========  ========================
+
+The port budgets stay in ns as in section 8, since the neighbours'
+clock-to-output times and wires do not shrink with the period: ``smp_*``
+and ``upd_*`` 3.1 ns, ``tpl_*`` 3.75 ns, ``h*`` and ``ahb_rst_n`` 6.25 ns,
+the scan ports 2.0 ns. The constraint files are those of the other
+databases; the variable ``grade`` (or ``GRADE`` in the flow) selects the
+core period, and ``stepping`` = ``B`` the hold uncertainty and the
+transition limit. An iteration takes 15,075 cycles (goal 15,500), which is
+116 us at 130 MHz.
+
+12.2 Netlist and placement
+--------------------------
+
+Synthesis at 7.692 ns with the clock gating rule of section 6.2 gives
+40,683 cells (40,422 for revision 2 at 115 MHz), 7,474 registers and 640
+clock gates, 625 of them on register enables. The outline, the pins, the
+macro places, the power grid and the spare clusters are those of release
+1.3 (section 7). The netlist fills the core to 56.20% at start (57.03% with
+the spare cells). The regions' densities at start are given in the
+following table against the region budget of 65%.
+
+=========  =======  =======================================
+Region     Density  Budget
+=========  =======  =======================================
+spine      64.0%    met
+C0         57.3%    met
+C1         58.8%    met
+C2         59.4%    met
+R0 gap     65.7%    missed by 0.7 points (A0: 64.3%)
+=========  =======  =======================================
+
+A placement target of 0.64 in place of 0.65 left the R0 gap at 65.7% and
+the worst setup slack at placement at -2.619 ns, so it was taken back.
+
+Each SRAM read register stands under its data output pin. The floorplan's
+strip of three rows along each macro's pin edge keeps the read registers at
+their macro (section 7), but within the strip the placer drew each towards
+its loads, and on the 784 um wide record banks a register stood up to
+755 um from its pin. In the grade the flow moves each read register after
+global placement to the x of its pin (``flow/read_registers.tcl``), removes
+the buffers that the long wire had needed, and lets detailed placement
+legalize it; the longest wire from a data output pin to its register is
+then 29.4 um at placement and 32.3 um on the routed grade. A0 keeps its
+placement, since the setting is the grade's alone.
+
+12.3 SRAM clock advance
+-----------------------
+
+The advance is the setting ``macro_advance`` of ``flow/setup.tcl`` (section
+6.1). It is set from the read paths' need, capped by the slack of the SRAM
+enables and of the enables of the 14 SRAM gate copies. The figures that
+decide it are given in the following table, in ns of setup slack at the
+slow corner, mode ``func`` (``scripts/sram_paths.tcl``).
+
+============================  =====================  ======================
+Paths                         Placement, no advance  Routed grade, 0.5 ns
+============================  =====================  ======================
+read data into registers      +0.215                 +0.466
+``A_MEN``                     +3.006                 +2.777
+``A_WEN``                     +3.106                 +2.971
+``A_REN``                     +3.997                 +3.647
+address                       +3.668                 +2.983
+write data                    +1.587                 +1.375
+SRAM clock gate enables       +3.830 (10 gates)      +1.497 (14 gate copies)
+============================  =====================  ======================
+
+With the read registers under their pins the read paths meet 7.692 ns at
+placement with no advance at all. The grade therefore keeps A0's advance of
+0.5 ns: it leaves the read paths above the path that limits the grade
+(the solver's, section 12.4), and every enable keeps more than 1.3 ns. A
+larger advance would give the read paths slack that nothing needs and take
+the same amount from the enables and from the read registers' hold
+margin. The plan's 0.65 ns was derived for read registers up to 755 um
+from their pins. On the routed grade the taps stand 0.457 to 0.549 ns ahead
+of the mean register arrival after the tree and the routed retap keeps them
+within its band; the read registers keep at least +1.925 ns of hold at the
+fast corner.
+
+The kit's slow Liberty of the 512x64 macro gives negative setup times on
+the address (-1.268 to -0.073 ns) and on the write data and bit mask
+(-1.102 to -0.308 ns); the enables bind, with up to 0.974 ns on ``A_MEN``,
+0.970 ns on ``A_WEN`` and 0.646 ns on ``A_REN``. Of the 640 synthesized
+gates the tree builder gives 637 a tree, and 3 get one ``sg13g2_buf_4``
+(section 6.2). The 14 SRAM gate copies hang on delay chains that the tap
+step tunes and the routed retap step tunes again; no other step of the flow
+changes the tree behind them. The die goal of the locked limits is 3,062,000
+um2 for every database, the outline of release 1.3 being 3,061,452 um2.
+
+12.4 Timing
+-----------
+
+The grade's figures are given in the run records (``runs/``) and in README
+section 2. The path that limits setup at the slow corner runs in the
+solver, from ``x_operand`` to ``slice_1``, as at 115 MHz.
