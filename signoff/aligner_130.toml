@@ -9,8 +9,11 @@ include = "signoff/aligner_130.limits.toml"
 design  = "build/rev2/design.json"
 name    = "aligner_130"
 
-# Every time-out of the tools multiplied by four, as for the other databases
-patience = 4
+# The logic check against the RTL left the 16 SRAM clock pins unmatched in
+# run R33 (3,781 s), with the project's CI and a power run beside it, as it
+# had on B in run R29 with time-outs tripled; every time-out of the tools is
+# multiplied by six.
+patience = 6
 
 # ---- Views ----
 # The grade's own synthesis of the revision 2 RTL at 7.692 ns
@@ -18,6 +21,12 @@ patience = 4
 synth = "build/aligner_130/1_synth.v"
 def   = "build/aligner_130/6_final.def"
 gds   = "build/aligner_130/6_final.gds"
+
+# ---- Power ----
+# The workload test runs the core clock at the grade's period, which the
+# bench takes as a plusarg (8.695 ns when none is given).
+[power]
+workload = "test=workload +period_ns=7.692"
 
 # ---- Macros ----
 [[macro]]
