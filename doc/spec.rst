@@ -866,9 +866,17 @@ its loads, and on the 784 um wide record banks a register stood up to
 755 um from its pin. In the grade the flow moves each read register after
 global placement to the x of its pin (``flow/read_registers.tcl``), removes
 the buffers that the long wire had needed, and lets detailed placement
-legalize it; the longest wire from a data output pin to its register is
-then 29.4 um at placement and 32.3 um on the routed grade. A0 keeps its
-placement, since the setting is the grade's alone.
+legalize it. On the routed grade a read register's data pin lies 8.6 to
+32.3 um from its SRAM data output pin (median 16.1 um, 90% within 19.9 um),
+of which 6 um is the macro's pin halo, and its horizontal offset from the
+pin is at most 22.9 um (median 5.8 um). A0 keeps its placement, since the
+setting is the grade's alone.
+
+.. image:: aligner_130_layout.png
+   :width: 480
+
+The picture shows the routed grade: the macros, pins and channels of
+release 1.3, with the grade's own cells and wires.
 
 12.3 SRAM clock advance
 -----------------------

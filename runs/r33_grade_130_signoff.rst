@@ -86,6 +86,11 @@ sign-off's:
   against 10%), scan shift through all 8 chains, every gate's test pin on
   ``scan_en``. ``make grade-checks-fail`` saw each check fail on its bad
   input, the advance check among them at an aim of 2.0 ns.
+* Read registers: on the routed grade each one's data pin lies 8.6 to
+  32.3 um from its SRAM data output pin (median 16.1 um, 90% within
+  19.9 um; 6 um of it is the macro's pin halo), at most 22.9 um aside
+  (median 5.8 um). Their hold at fast is at least +1.925 ns (run R32's
+  ``scripts/sram_paths.tcl`` on the same database).
 * Clock gating setup at slow (``scripts/gating_checks.tcl``): 654 gates
   timed, none failing, worst +1.436 ns (``clockgate$_291``); the SRAM gate
   copies' worst +1.497 ns.
