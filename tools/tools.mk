@@ -65,3 +65,6 @@ BENCH_RUN      = poppy sim -f tb/sim.f tb/gate_watch.sv tb/gate_bind.sv --top al
 
 # Four-state reset check of the control outputs
 XCHECK_RUN     = sh tools/run_xcheck.sh
+
+# The same check on the revision 2 copy, whose lists name its own files
+XCHECK_REV2_RUN = poppy sim -f $(REV2)/tb/sim.f $(REV2)/tb/xcheck_tb.sv --top xcheck_tb --seed 1 --threads 2 --build-threads 2
