@@ -145,6 +145,7 @@ ci:
 	    model="$(PYTHON) -m pytest -q model && $(PYTHON) -m model.gen_vectors --check" \
 	    signoff-function="signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci" \
 	    xcheck="$(XCHECK_RUN)" \
+	    rev2-xcheck="$(MAKE) rev2-xcheck" \
 	    gating="$(MAKE) bench-gating bench-gating-fails" \
 	    flow="$(MAKE) ci-flow" \
 	    floorplan-check-fails="$(MAKE) check-floorplan-fails" \
@@ -583,7 +584,7 @@ REV2_SOURCES := $(shell find rtl tb model tests -type f ! -path '*/__pycache__/*
 REV2_INPUTS  := $(REV2_SOURCES) $(REV2_PATCHES) scripts/relocate_copy.py
 REV2_RTL      = $(shell sed -e 's/[\#/][\#/].*//' -e '/^\s*$$/d' $(REV2)/rtl/files.f 2>/dev/null)
 
-.PHONY: rev2 rev2-synth rev2-equivalence rev2-equivalence-fails
+.PHONY: rev2 rev2-synth rev2-equivalence rev2-equivalence-fails rev2-xcheck
 
 rev2: $(REV2)/design.json
 
@@ -615,6 +616,11 @@ $(REV2)/synth/1_synth.v: $(REV2)/stamps/synth.sha
 	@mkdir -p $(REV2)/synth/logs
 	$(call SYNTH_RUN,$(REV2)/synth/logs/1_synth) $(REV2)/rtl/files.f constraints/synth.sdc $(REV2)/synth 2>&1 | tee $(REV2)/synth/logs/1_synth.log
 	$(PYTHON) scripts/cell_report.py $@ > $(REV2)/synth/1_synth_cells.txt
+
+# The four-state reset check of the control outputs on the revision 2 RTL,
+# which A1, B and the 130 MHz grade implement
+rev2-xcheck: rev2
+	$(XCHECK_REV2_RUN)
 
 rev2-equivalence: $(REV2)/synth/1_synth.v
 	$(call EQUIV_STEPS,$(realpath $(REV2))/equivalence,$(REV2)/synth/1_synth.v,$(REV2)/synth/hints,$(REV2_RTL))
