@@ -43,6 +43,7 @@ R30    release bars, A0, A1 and B    19eae6c   1.001     0         0.068      n/
 R31    open checks again, L21        1c99649   n/a       n/a       n/a        n/a       n/a    n/a
 R32    130 MHz grade, timing groups  feeb4e7   0.395     0         0.077      3,351     n/a    n/a
 R33    130 MHz grade, whole          feeb4e7   0.395     0         0.077      3,351     0      1,000,812
+R34    release bars, all four        07dab3f   0.395     0         0.077      n/a       0      1,000,812
 =====  ============================  ========  ========  ========  =========  ========  =====  ==========
 
 Runs are numbered R01 upwards and layouts L1 upwards, so that a run names
@@ -66,7 +67,8 @@ check, as R23 did, and passed it in R30; R30's figures are those of A0.
 R31 read the databases of R27 to R30 and rebuilt none.
 R32 and R33 are the 130 MHz grade at a core period of 7.692 ns, with the
 B-stepping's 60 ps of hold uncertainty; R33 failed the logic check beside
-CI and first ran power and IR drop at the wrong period (its record).
+CI and first ran power and IR drop at the wrong period (its record). R34's
+figures are those of the grade; those of A0, A1 and B equal R30's.
 R07's area is the cell
 area that the hold-buffer check read on layout L3, whose netlist L4 changes
 only by its slew repair. R01's slack is the synthesis estimate with ideal
