@@ -23,6 +23,13 @@ GRADE       ?= 115
 STEPPING    ?=
 export GRADE
 
+# Clock structure behind the gates (flow/setup.tcl): empty takes the
+# grade's own (the builder's trees for 115, the flow's structure for 130);
+# TREE=gate applies the grade's method to A0's netlist in the tree trial
+# (make tree-trial). It enters the stamps only when set, so that A0's stay.
+TREE        ?=
+export TREE
+
 include tools/tools.mk
 
 RTL         := $(shell sed -e 's/[\#/][\#/].*//' -e '/^\s*$$/d' $(FILE_LIST) 2>/dev/null)
@@ -47,7 +54,7 @@ all: place
 define stamp
 $(STAMPS)/$(1).sha: FORCE | $(2)
 	@mkdir -p $(STAMPS)
-	@{ echo "grade $(GRADE) stepping $(STEPPING)"; cat $(3); } | sha256sum > $$@.new
+	@{ echo "grade $(GRADE) stepping $(STEPPING)$(if $(TREE), tree $(TREE))"; cat $(3); } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -55,7 +62,7 @@ $(eval $(call stamp,synth,,$(FILE_LIST) $(RTL) tools/synth.tcl $(SDC)))
 $(eval $(call stamp,floorplan,$(BUILD)/1_synth.v,$(BUILD)/1_synth.v $(SETTINGS) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(SDC)))
 $(eval $(call stamp,global_place,$(BUILD)/2_floorplan.odb,$(BUILD)/2_floorplan.odb $(SETTINGS) flow/global_place.tcl flow/bank_crossings.tcl flow/read_registers.tcl flow/spare_cells.tcl flow/scan_stitch.tcl $(SDC)))
 $(eval $(call stamp,place,$(BUILD)/3_1_global_place.odb,$(BUILD)/3_1_global_place.odb $(SETTINGS) flow/detail_place.tcl flow/tie_share.tcl $(SDC)))
-$(eval $(call stamp,cts,$(BUILD)/3_place.odb,$(BUILD)/3_place.odb $(SETTINGS) flow/cts.tcl flow/gated_buffers.tcl flow/macro_tap.tcl flow/clock_distance.tcl flow/hold_shift.tcl $(SDC)))
+$(eval $(call stamp,cts,$(BUILD)/3_place.odb,$(BUILD)/3_place.odb $(SETTINGS) flow/cts.tcl flow/gate_structure.tcl flow/gated_buffers.tcl flow/macro_tap.tcl flow/clock_distance.tcl flow/hold_shift.tcl $(SDC)))
 $(eval $(call stamp,route,$(BUILD)/4_cts.odb,$(BUILD)/4_cts.odb $(SETTINGS) flow/route.tcl $(SDC)))
 $(eval $(call stamp,repair,$(BUILD)/5_route.odb,$(BUILD)/5_route.odb $(SETTINGS) flow/routed_repair.tcl flow/clock_balance.tcl flow/macro_retap.tcl flow/clock_distance.tcl tools/route_edits.tcl $(SDC)))
 $(eval $(call stamp,finish,$(BUILD)/5_2_repaired.odb,$(BUILD)/5_2_repaired.odb $(SETTINGS) flow/finish.tcl $(SDC)))
@@ -250,6 +257,7 @@ signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.png $(BUILD_REV2)/6_final.gds $(B
 	tail -n 3 build/signoff-A0.log build/signoff-A1.log build/signoff-B.log build/signoff-130.log; \
 	echo "sign-offs: $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	$(MAKE) worst-paths || status=1; \
+	$(MAKE) power-groups power-groups-fails || status=1; \
 	$(MAKE) gating-checks gating-checks-fails || status=1; \
 	$(MAKE) spare-report || status=1; \
 	$(GRADE_MAKE) spare-report || status=1; \
@@ -282,6 +290,34 @@ worst-paths:
 	$(call WORST_PATHS,A,$(BUILD_REV2),build/signoff-A1)
 	$(call WORST_PATHS,B,$(BUILD_ECO),build/signoff-B)
 	$(call WORST_PATHS,B,$(BUILD_130),build/signoff-130,130)
+
+# Workload power by group and the clock network by part and class, each
+# database on the per-instance power of its last sign-off: the network is
+# the walk of scripts/tree_split.tcl from the clock ports on the final
+# database, whatever the cells' names. Nothing is rebuilt first.
+.PHONY: power-groups power-groups-fails
+
+# $(1) database folder, $(2) sign-off folder, $(3) grade if not 115
+define POWER_GROUPS
+	GRADE=$(or $(3),115) BUILD_DIR=$(1) DB=$(1)/6_final.odb $(LAYOUT_RUN) scripts/tree_split.tcl 2>&1 \
+	    | grep -P '^(cell|gate|port|total)\t' > $(1)/clock_network.tsv
+	$(PYTHON) scripts/power_groups.py $(2)/power/instances.tsv $(1)/1_synth.v $(1)/clock_network.tsv \
+	    | tee $(1)/power_groups.rst
+	$(PYTHON) scripts/tree_split.py $(1)/clock_network.tsv $(2)/power/instances.tsv > $(1)/clock_network.rst
+endef
+
+power-groups:
+	$(call POWER_GROUPS,$(BUILD),build/signoff-A0)
+	$(call POWER_GROUPS,$(BUILD_130),build/signoff-130,130)
+
+# A walk that misses one leaf buffer of the top tree must be refused.
+power-groups-fails:
+	@mkdir -p build/power_groups_fails
+	awk -F'\t' '!(done) && $$1 == "cell" && $$5 == "top" && $$8 == "drive" { done = 1; next } { print }' \
+	    $(BUILD_130)/clock_network.tsv > build/power_groups_fails/clock_network.tsv
+	! cmp -s $(BUILD_130)/clock_network.tsv build/power_groups_fails/clock_network.tsv
+	! $(PYTHON) scripts/power_groups.py build/signoff-130/power/instances.tsv $(BUILD_130)/1_synth.v \
+	    build/power_groups_fails/clock_network.tsv
 
 # Clock gating setup checks at slow after the tree, on each database's
 # sign-off parasitics; the failing case asks for 10 ns of slack.
@@ -428,6 +464,33 @@ signoff-130: grade
 	GRADE=130 signoff run signoff/$(DESIGN)_130.toml $(SIGNOFF_FLAGS) --out build/signoff-130 -j 4 || status=1; \
 	$(GRADE_MAKE) checks || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# A0 tree trial
+# ----------------------------------------------------------------------------
+# A0's netlist at 115 MHz with the grade's clock structure behind the gates
+# (TREE=gate), in a folder of its own: make a0-tree builds it, make
+# a0-tree-TARGET runs TARGET there, and make signoff-a0-tree signs it off
+# with signoff/aligner_tree.toml. It is not released and nothing else reads
+# it.
+BUILD_TREE ?= build/$(DESIGN)_tree
+TREE_MAKE   = $(MAKE) TREE=gate BUILD=$(BUILD_TREE)
+
+.PHONY: a0-tree signoff-a0-tree a0-tree-power-groups
+a0-tree:
+	$(TREE_MAKE) $(BUILD_TREE)/6_final.gds $(BUILD_TREE)/6_final.png
+
+a0-tree-%:
+	$(TREE_MAKE) $*
+
+signoff-a0-tree: a0-tree
+	status=0; \
+	signoff run signoff/$(DESIGN)_tree.toml $(SIGNOFF_FLAGS) --out build/signoff-a0-tree -j 4 || status=1; \
+	$(TREE_MAKE) checks || status=1; \
+	exit $$status
+
+a0-tree-power-groups:
+	$(call POWER_GROUPS,$(BUILD_TREE),build/signoff-a0-tree)
 
 # ----------------------------------------------------------------------------
 # Released databases

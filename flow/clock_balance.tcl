@@ -78,10 +78,17 @@ proc balance_walk {net} {
     list $low $high
 }
 
-# Buffer between the net above a cell and the cell's clock input
+# Buffer between the net above a cell and the cell's clock input; in the
+# grade (balance_behind_gates), a clock gate's delay goes behind it instead,
+# between its output and its loads, where it switches only while the gate
+# is open.
 proc balance_delay {inst_name} {
     set block [ord::get_db_block]
     set inst [$block findInst $inst_name]
+    if {$::balance_behind_gates && [string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+        balance_delay_behind $inst
+        return
+    }
     set input [balance_input $inst]
     set above [$input getNet]
     set number 0
@@ -95,6 +102,28 @@ proc balance_delay {inst_name} {
     $input connect $net
     [$buffer findITerm X] connect $net
     [$buffer findITerm A] connect $above
+    lappend ::balance_cells clock_balance_$number
+}
+
+proc balance_delay_behind {gate} {
+    set block [ord::get_db_block]
+    set output [$gate findITerm GCLK]
+    set gated [$output getNet]
+    set number 0
+    while {[$block findInst clock_balance_$number] ne "NULL"} { incr number }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::balance_buffer] clock_balance_$number]
+    $buffer setLocation {*}[$gate getLocation]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clock_balance_${number}_out]
+    $net setSigType CLOCK
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    [$buffer findITerm X] connect $net
+    [$buffer findITerm A] connect $gated
     lappend ::balance_cells clock_balance_$number
 }
 

@@ -72,6 +72,18 @@ set macro_advance [dict get {115 0.5 130 0.5} $grade]
 # (flow/read_registers.tcl), in the grade; A0 keeps its placement.
 set read_registers_at_pins [dict get {115 0 130 1} $grade]
 
+# Clock structure behind the enable gates (Block Specification, section
+# 6.2): "builder" lets the tree builder build a tree on every gated net
+# (A0, A1 and B); "gate" chooses it from the netlist and placement
+# (flow/gate_structure.tcl) and gives the builder only the top tree and the
+# RTL gates' nets (the grade). TREE sets it for a trial of A0.
+set tree_method [dict get {115 builder 130 gate} $grade]
+if {[info exists ::env(TREE)] && $::env(TREE) ne ""} { set tree_method $::env(TREE) }
+if {$tree_method ni {builder gate}} { error "unknown tree method $tree_method" }
+# The routed balance (flow/clock_balance.tcl) delays an early gated branch
+# behind its gate with the flow's structure, ahead of it with the builder's.
+set balance_behind_gates [expr {$tree_method eq "gate"}]
+
 # Floorplan
 # Outline of release 1.3 (Block Specification, section 7.1), derived from the
 # netlist with clock gates on register enables: 4,410 sites by 373 rows, which

@@ -12,6 +12,10 @@ set check_corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set mode         [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set path_count   [expr {[info exists ::env(PATHS)] ? $::env(PATHS) : 5}]
 set stepping     [expr {[info exists ::env(STEPPING)] ? $::env(STEPPING) : "A"}]
+# The 130 MHz grade is built on the B-stepping's rules but is a database of
+# its own, and its reports name it.
+set grade        [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : "115"}]
+set database_name [expr {$grade eq "130" ? "130 MHz grade" : "$stepping database"}]
 
 proc fail {message} {
     puts stderr "worst_paths: $message"
@@ -309,7 +313,7 @@ set rst_columns {
 
 set corner_word [dict get {slow "slow corner" fast "fast corner"} $check_corner]
 set text [list \
-    "Worst $check paths of the $stepping database, mode $mode, $corner_word ($pvt)" \
+    "Worst $check paths of the $database_name, mode $mode, $corner_word ($pvt)" \
     "Database   $database" \
     "Parasitics $spef ($unannotated_count drivers unannotated, none on these paths)" \
     "" \
@@ -330,7 +334,7 @@ if {[llength $rows] < $path_count} {
 set rst [list \
     ".. Written by scripts/worst_paths.tcl from $database and $spef." \
     "" \
-    "The $count_text worst $check paths of the $stepping database in mode $mode at the $corner_word" \
+    "The $count_text worst $check paths of the $database_name in mode $mode at the $corner_word" \
     "($pvt) are listed below. Times are in ns, and skew is the capture latency less the launch latency." \
     "" \
     {*}[table_lines $rows $rst_columns 1]]
