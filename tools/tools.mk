@@ -35,13 +35,18 @@ $(call EQUIV_SETUP,$(1),$(2),$(3),$(4))
 	cd $(1) && { eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -n 5 eqcheck.log; test $$status -eq 1; }
 endef
 
-# Routed netlist against the placed one, registers paired by name.
+# Routed netlist against the placed one, registers paired by name. Where
+# the clock stage merges clock gates (the flow's structure, GRADE=130 or
+# TREE=gate), the removed gates have no partner, so the job reads each
+# library clock gate as the enable of its flip-flops
+# (tools/eqcheck_routed_merged.yaml).
+ROUTED_JOB = $(if $(or $(filter gate,$(TREE)),$(and $(filter 130,$(GRADE)),$(if $(TREE),,1))),tools/eqcheck_routed_merged.yaml,tools/eqcheck_routed.yaml)
 # $(1) real folder of the check, $(2) placed netlist, $(3) routed netlist
 define EQUIV_ROUTED_SETUP
 	rm -rf $(1) && mkdir -p $(1)/in
 	cp $(2) $(1)/in/placed.v
 	cp $(3) $(1)/in/net.v
-	sed "s|LIBERTY_FILES|$(foreach l,$(KIT_LIBS),'$(l)',)|; s|,\]|]|" tools/eqcheck_routed.yaml > $(1)/job.yaml
+	sed "s|LIBERTY_FILES|$(foreach l,$(KIT_LIBS),'$(l)',)|; s|,\]|]|" $(ROUTED_JOB) > $(1)/job.yaml
 endef
 
 define EQUIV_ROUTED_STEPS
