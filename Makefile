@@ -41,7 +41,7 @@ export BUILD_DIR := $(BUILD)
 export NETLIST   := $(BUILD)/1_synth.v
 
 .PHONY: all synth floorplan global-place place cts route finish gds check-floorplan check-placed check-floorplan-fails density \
-        check-flow ci-flow ci bench-gating bench-gating-fails tree-report crossings equivalence equivalence-fails equivalence-routed equivalence-routed-fails signoff signoff-timing checks checks-fail early picture final-picture congestion-map \
+        check-flow ci-flow ci bench-gating bench-gating-fails tree-report crossings equivalence equivalence-fails equivalence-routed equivalence-routed-fails signoff signoff-timing checks checks-fail early picture final-picture congestion-map congestion-sources \
         tool-versions stage-cells clean FORCE
 .DELETE_ON_ERROR:
 
@@ -389,6 +389,12 @@ stage-cells: $(BUILD)/6_final.def
 
 crossings: $(BUILD)/4_cts.odb
 	$(PYTHON) scripts/crossing_buses.py $(BUILD)/4_cts.def $(BUILD)/2_floorplan_regions.tcl > $(BUILD)/crossing_buses.txt
+
+# Where the global-route overflow after the tree lies, by region and by the
+# nets across each overflowing edge, A0 beside the 130 MHz grade
+congestion-sources: $(BUILD)/5_route.odb $(BUILD_130)/5_route.odb
+	$(PYTHON) scripts/congestion_sources.py $(BUILD)/5_1_congestion.rpt $(BUILD)/2_floorplan_regions.tcl \
+	    $(BUILD_130)/5_1_congestion.rpt --def $(BUILD)/4_cts.def $(BUILD_130)/4_cts.def | tee build/congestion_sources.rst
 
 congestion-map: $(BUILD)/5_route.odb
 	$(PYTHON) scripts/congestion_map.py $(BUILD)/5_1_congestion.rpt $(BUILD)/5_1_congestion.png --regions $(BUILD)/2_floorplan_regions.tcl

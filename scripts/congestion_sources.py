@@ -12,10 +12,13 @@ prints reStructuredText tables of the listed overflow:
      name them) and direction;
   2. by class of the nets that cross the overflowing gcell edges, each edge's
      overflow shared evenly among its nets: clock nets, the SRAM read data
-     (g_record[*].lo_rd and hi_rd), the solver's nets, and all others.
+     (g_record[*].lo_rd and hi_rd), the solver's nets, nets that reach a
+     buffer of timing repair (rebuffer*, with --def), and all others.
 
-Usage: congestion_sources.py REPORT REGIONS.tcl [REPORT2 ...]
-With more reports, each gets its columns side by side, in the order given.
+Usage: congestion_sources.py REPORT REGIONS.tcl [REPORT2 ...] [--def DEF ...]
+With more reports, each gets its columns side by side, in the order given;
+--def names the database (the clock stage's DEF) of each report, in the
+same order, from which the nets' instances are read.
 Exits 1 on a report without a readable edge, or a region file without the
 spine or bank regions.
 """
@@ -62,14 +65,34 @@ def place_name(regions, x, y):
     return "R0"
 
 
-def net_class(name):
+REPAIR = re.compile(r"^rebuffer\d+$")
+
+
+def repair_nets(path):
+    """Nets of a DEF that connect an instance of timing repair."""
+    nets = set()
+    text = open(path).read()
+    start = text.find("\nNETS ")
+    if start < 0:
+        sys.exit(f"{path}: no NETS section")
+    for match in re.finditer(r"\n    - (\S+)((?: \( \S+ \S+ \))+)", text[start:]):
+        if any(REPAIR.match(inst) for inst, _ in re.findall(r"\( (\S+) (\S+) \)", match.group(2))):
+            nets.add(match.group(1))
+    if not nets:
+        sys.exit(f"{path}: no net reaches a repair buffer")
+    return nets
+
+
+def net_class(name, repaired=frozenset()):
     for label, pattern in CLASSES:
         if pattern.match(name):
             return label
+    if name in repaired:
+        return "timing repair buffers"
     return "other"
 
 
-def read_report(path, regions):
+def read_report(path, regions, repaired=frozenset()):
     by_place = collections.Counter()
     by_class = collections.Counter()
     total = 0
@@ -81,7 +104,7 @@ def read_report(path, regions):
         if not nets:
             sys.exit(f"{path}: an edge without nets")
         for net in nets:
-            by_class[net_class(net)] += short / len(nets)
+            by_class[net_class(net, repaired)] += short / len(nets)
         total += short
     if not total:
         sys.exit(f"{path}: no overflowing edge read")
@@ -98,11 +121,18 @@ def table(header, rows):
 
 
 def main(argv):
+    defs = []
+    if "--def" in argv:
+        defs = argv[argv.index("--def") + 1:]
+        argv = argv[:argv.index("--def")]
     if len(argv) < 3:
-        sys.exit("usage: congestion_sources.py REPORT REGIONS.tcl [REPORT2 ...]")
+        sys.exit("usage: congestion_sources.py REPORT REGIONS.tcl [REPORT2 ...] [--def DEF ...]")
     regions = read_regions(argv[2])
     reports = [argv[1]] + argv[3:]
-    results = [read_report(path, regions) for path in reports]
+    if defs and len(defs) != len(reports):
+        sys.exit("give one --def for each report")
+    results = [read_report(path, regions, repair_nets(defs[i]) if defs else frozenset())
+               for i, path in enumerate(reports)]
     names = [f"report {i + 1}" for i in range(len(reports))]
     for i, path in enumerate(reports):
         print(f"report {i + 1}: {path}")
@@ -114,7 +144,8 @@ def main(argv):
     print("Listed overflow in tracks by region and direction\n")
     print(table(["region", "direction"] + names, rows))
     print("\nListed overflow shared among the nets that cross each edge\n")
-    rows = [[label] + [f"{r[1].get(label, 0):.0f}" for r in results] for label in [c for c, _ in CLASSES] + ["other"]]
+    labels = [c for c, _ in CLASSES] + (["timing repair buffers"] if defs else []) + ["other"]
+    rows = [[label] + [f"{r[1].get(label, 0):.0f}" for r in results] for label in labels]
     print(table(["nets"] + names, rows))
 
 
