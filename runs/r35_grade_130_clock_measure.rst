@@ -81,17 +81,20 @@ count and power (mW):
 Kind                        Top tree    Behind RTL    Behind        Behind        SRAM tap
                                         gates         nested gates  enable gates  chains
 ==========================  ==========  ============  ============  ============  ============
-drive                       514 / 6.56  434 / 2.39    961 / 1.18    1,533 / 0.32  -
+drive                       514 / 6.56  434 / 2.39    961 / 1.18    1,530 / 0.31  -
 padding                     40 / 0.39   88 / 0.43     -             10 / 0.00     -
 routed balance              298 / 1.11  86 / 0.15     68 / 0.03     54 / 0.01     -
+gate buffer (no tree)       -           -             -             3 / 0.01      -
 tap chain and retap         -           -             -             -             58 / 0.48
 ==========================  ==========  ============  ============  ============  ============
 
 *Drive* buffers carry fanout or sinks; *padding* is a buffer of the builder
 whose one load is another buffer, put in to delay a branch;
 *routed balance* is ``flow/clock_balance.tcl``'s ``clock_balance_*``, put in
-ahead of an early branch on the extracted wires; *tap* is the delay chain
-and retap buffers of an SRAM gate copy.
+ahead of an early branch on the extracted wires; the *gate buffer*
+is the ``sg13g2_buf_4`` that ``flow/gated_buffers.tcl`` puts behind a gate
+that the builder left without a tree; *tap*
+is the delay chain and retap buffers of an SRAM gate copy.
 
 Sinks of the top tree, by kind: 1,443 ungated registers and the clock
 inputs of 472 gates (457 enable gates and the 15 RTL gates); the 168 nested

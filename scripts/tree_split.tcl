@@ -17,8 +17,9 @@
 #        their tap chains), or "-" in the top part
 # kind   gate, tap (SRAM delay chain and retap buffers), balance (routed
 #        balance), gate_buffer (the buffer that the flow puts behind a gate
-#        without a tree), padding (a buffer of the builder with one load that
-#        is a buffer too), drive (every other buffer of the builder)
+#        without a tree, and the buffers of flow/gate_structure.tcl),
+#        padding (a buffer of the builder with one load that is a buffer
+#        too), drive (every other buffer of the builder)
 # sinks  register, gate and macro clock pins and buffers that the cell drives
 #        itself, as reg:N,gate:N,macro:N,buffer:N
 # Rows "gate" give each gate's enable net for the count of gates that share
@@ -117,7 +118,7 @@ while {[llength $frontier]} {
                     set cell_part top
                 } elseif {[string match clock_balance_* $name]} {
                     set kind balance
-                } elseif {[string match *_gbuf $name]} {
+                } elseif {[string match *_gbuf* $name]} {
                     set kind gate_buffer
                 } elseif {$fanout == 1 && [dict get $counts buffer] == 1} {
                     set kind padding
