@@ -158,3 +158,41 @@ SG-5   low       Wrong figures steered the checks: up to 1.27 ns of SRAM     The
                  3,062,000 um2 called release 1.3's while both limits        gate copies on tuned chains (kept out of any change of the  3,062,000 um2
                  files held 3,170,000 um2.                                   tree); the die goal is tightened in the locked files.
 =====  ========  ==========================================================  ==========================================================  ===============================================
+
+7 Review of the clock tree power recovery plan
+==============================================
+
+The plan of release 1.5 (the 130 MHz grade's clock network rebuilt for
+power, with every other figure of the grade held and A0, A1 and B
+unchanged) was reviewed in the same way. Its findings are given in the
+following table.
+
+=====  ========  ==========================================================  ==========================================================  ===============================================
+Item   Severity  Failing case                                                Fix                                                         Covered by
+=====  ========  ==========================================================  ==========================================================  ===============================================
+CT-1   medium    The plan counted about 2,070 ungated registers and gates    The counts come from the gated-register report and the      run R35 (the split of release 1.4's grade by
+                 of at most 8 bits; one buffer or none behind every gate     walk of the clock network (1,443 ungated core registers,    part, class and kind); Block Specification,
+                 breaks fanout 8 on the RTL gates' nets, and the builder's   36 on ahb_clk, 15 RTL gates, 168 nested gates, 457 other    section 6.2
+                 padding in the every-cycle branches was not counted.        enable gates); the RTL gates' nets and the nested gates
+                                                                             are classes of their own and get the builder's trees;
+                                                                             padding and balance above the gates are measured as kinds
+                                                                             of their own.
+CT-2   medium    The builder's skew bound is not the register skew that the  The bound (0.15 ns) and the routed balance window (0.15     runs R36 (balance and hold buffers of each
+                 check reads after extraction, and the balance window        ns) were set together from routed trials: extraction read   trial) and R37; make grade-checks (skew at slow
+                 stands apart from it.                                       0.55 to 0.70 ns before the balance whatever the bound, and  and fast)
+                                                                             a tighter bound only padded the every-cycle tree; the
+                                                                             fast-corner skew is read and recorded.
+CT-3   medium    The clock tree group is a set of instance names, so moving  The power groups take the clock network from a walk from    make power-groups and power-groups-fails; runs
+                 a leaf net from a buffer to a gate, merging gates or a new  the clock ports (scripts/tree_split.tcl), whatever the      R35 and R37 (both tables with the same walk)
+                 step's cell names could meet a tree aim with no saving.     names, and stop on a clock cell outside it; the aim is the
+                                                                             total workload power.
+CT-4   medium    Every tree file is an input of A0, so an edit of the        The grade's structure and settings stand behind             make released-check after each flow edit (runs
+                 builder's settings rebuilds A0 with a new tree and A0, A1   tree_method (flow/setup.tcl: builder for 115, gate for      R36, R37); the A0 tree trial (run R37)
+                 and B miss their checksums; the trial of A0 cannot use the  130) with A0's command sequence unchanged; the A0 trial
+                 grade key.                                                  gets TREE=gate, build/aligner_tree and
+                                                                             signoff/aligner_tree.toml.
+CT-5   low       Choosing the structure from per-net power on the sign-off   Merges and the structure behind each gate follow from the   the rule in the Block Specification, section
+                 workload would tune the figure that scores it.              netlist and the placement (shared enable and clock nets,    6.2; run R36 (power only as each trial's score)
+                                                                             the registers' spread and load, fanout 8); the workload
+                                                                             only scores each routed trial.
+=====  ========  ==========================================================  ==========================================================  ===============================================

@@ -193,21 +193,27 @@ The change from A0 to A1 and the ECO of the B-stepping both keep the clock
 tree. The view check of B reads the same figures within 3 ps (2.204, 1.399
 and 0.942 ns for ``core_clk``).
 
-The 130 MHz grade (section 10) has a clock tree of its own. Its mean
-arrivals, as its view check reads them, are given in the following table.
-Its SRAM clock advance is 0.5 ns at the slow corner, as in A1 and B (0.457
-to 0.549 ns after the tree).
+The 130 MHz grade (section 10) has a clock tree of its own, rebuilt for
+power in release 1.5 (Block Specification, section 12.5). Its mean
+arrivals, as its view check reads them, are given in the following table
+beside those of release 1.4. Its SRAM clock advance is 0.5 ns at the slow
+corner, as in A1 and B (0.473 to 0.575 ns on the routed grade of release
+1.5).
 
-=========  ============  ==================
-Corner     Clock         Mean arrival (ns)
-=========  ============  ==================
-slow       ``core_clk``  2.429
-slow       ``ahb_clk``   0.436
-typical    ``core_clk``  1.532
-typical    ``ahb_clk``   0.281
-fast       ``core_clk``  1.024
-fast       ``ahb_clk``   0.195
-=========  ============  ==================
+=========  ============  ==============================  ==============================
+Corner     Clock         Mean arrival, release 1.5 (ns)  Mean arrival, release 1.4 (ns)
+=========  ============  ==============================  ==============================
+slow       ``core_clk``  2.550                           2.429
+slow       ``ahb_clk``   0.454                           0.436
+typical    ``core_clk``  1.628                           1.532
+typical    ``ahb_clk``   0.296                           0.281
+fast       ``core_clk``  1.099                           1.024
+fast       ``ahb_clk``   0.206                           0.195
+=========  ============  ==============================  ==============================
+
+A top that was balanced to the grade of release 1.4 must take the later
+arrivals: ``core_clk`` comes 0.121 ns later at slow, 0.096 ns at typical and
+0.075 ns at fast.
 
 5.3 Resets
 ----------
@@ -573,4 +579,13 @@ Sign-off configuration     ``signoff/aligner_130.toml``
 Its views carry the period of 7.692 ns in their SDC (``aligner_func.sdc``),
 from which its models are written. The view check read the grade's models
 back in both modes at the three corners, 7 of 7, with the models within
-5.8 ps of the block, and its failing cases failed as they should.
+5.7 ps of the block (release 1.4: 5.8 ps).
+
+Release 1.5 rebuilds the grade's clock network for power (Block
+Specification, sections 6.2 and 12.5) with the outline, pins, macro places,
+grid, spare clusters and placement of release 1.4: the abstract (LEF) and
+the pin positions are unchanged, while the netlist, the parasitics, the
+timing models and the clock arrivals of section 5.2 are new. Of the 640
+clock gates of the grade's synthesis, 137 that shared an enable and a clock
+with another are merged, so the routed netlist holds 517 gates with the 14
+SRAM gate copies; no port, register or memory changes.

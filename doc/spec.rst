@@ -440,6 +440,39 @@ exceptions (section 8), which keep a multiplexer; the other 31 are state and
 flag registers of 1 to 3 bits (sets too small for a gate, or enables that
 synthesis reads as late).
 
+The structure behind the gates differs by database. In A0, A1 and B (and
+in release 1.4's grade) the tree builder gives every gated net a tree of
+its own. The 130 MHz grade of release 1.5 takes the following rule instead,
+chosen from the netlist and the placement alone; the workload only scores
+the result (``flow/gate_structure.tcl``, run R36):
+
+* Gates that synthesis made on one enable net and one clock net are merged
+  where one gate can drive what is behind them, since each gate's clock
+  input is a sink of the tree above, which switches every cycle. Of the
+  625 such gates, 606 share their enable and clock with at least one other
+  (211 pairs of nets); 137 are removed, leaving 503 gates besides the 14 SRAM
+  gate copies.
+* Each gate stands at the centre of the clock pins that it drives. The
+  placer leaves a gate near its enable logic, up to 1.8 mm from its
+  registers.
+* Behind a gate on register enables, the registers are split at the median
+  of the longer side of their bounding box into sets of at most 8 (the
+  library's fanout limit) within 120 um, each under one buffer at its
+  centre: ``sg13g2_buf_2`` up to 45 fF of load, ``sg13g2_buf_4`` up to
+  100 fF. The gate drives up to 8 such buffers within 45 fF, and drives 8
+  registers or fewer itself within 25 fF. Every register then sits one
+  buffer or none behind its gate. A gate whose registers lie too far apart
+  for one buffer (up to 1,174 um in the grade) gets the tree builder's tree.
+* The gates of the RTL, whose loads include other gates or up to 150
+  registers, get the builder's trees, built after the trees behind the
+  gates on enables and before the tree above all gates, so that each tree
+  is balanced with the delay behind its loads counted in.
+* The routed balance delays an early gated branch behind its gate, where
+  the buffer switches only while the gate is open.
+
+The clock-pin slew stays within about 0.2 ns at the slow corner, about 0.13
+ns at typical against the 150 ps limit.
+
 6.3 Resets
 ----------
 
@@ -857,7 +890,17 @@ R0 gap     65.7%    missed by 0.7 points (A0: 64.3%)
 =========  =======  =======================================
 
 A placement target of 0.64 in place of 0.65 left the R0 gap at 65.7% and
-the worst setup slack at placement at -2.619 ns, so it was taken back.
+the worst setup slack at placement at -2.619 ns, so it was taken back. Its
+log (run R32, read again in release 1.5) shows why the target cannot lower
+the gap: the placer's timing-driven repair adds 12.4% of cell area and then
+raises the target to the least feasible density (0.694 with 0.64, 0.695 with 0.65),
+so both placements were made at the same density. The gap's density at
+start follows from the cells that the region holds, not from the target.
+The 0.64 run's timing-driven rounds then took another path (worst slack
+-5.4 ns and a total of -269 ns at the second round, against -0.47 and
+-6.1 ns with 0.65) and did not recover it. Release 1.5 does not place the
+grade again: its placement is release 1.4's, and the clock network, built
+after placement, frees nothing in the gap at start.
 
 Each SRAM read register stands under its data output pin. The floorplan's
 strip of three rows along each macro's pin edge keeps the read registers at
@@ -914,9 +957,10 @@ fast corner.
 The kit's slow Liberty of the 512x64 macro gives negative setup times on
 the address (-1.268 to -0.073 ns) and on the write data and bit mask
 (-1.102 to -0.308 ns); the enables bind, with up to 0.974 ns on ``A_MEN``,
-0.970 ns on ``A_WEN`` and 0.646 ns on ``A_REN``. Of the 640 synthesized
-gates the tree builder gives 637 a tree, and 3 get one ``sg13g2_buf_4``
-(section 6.2). The 14 SRAM gate copies hang on delay chains that the tap
+0.970 ns on ``A_WEN`` and 0.646 ns on ``A_REN``. In release 1.4, of the 640
+synthesized gates the tree builder gave 637 a tree, and 3 got one
+``sg13g2_buf_4`` (section 6.2); release 1.5 takes the rule of section 6.2
+for the grade (section 12.5). The 14 SRAM gate copies hang on delay chains that the tap
 step tunes and the routed retap step tunes again; no other step of the flow
 changes the tree behind them. The die goal of the locked limits is 3,062,000
 um2 for every database, the outline of release 1.3 being 3,061,452 um2.
@@ -927,3 +971,47 @@ um2 for every database, the outline of release 1.3 being 3,061,452 um2.
 The grade's figures are given in the run records (``runs/``) and in README
 section 2. The path that limits setup at the slow corner runs in the
 solver, from ``x_operand`` to ``slice_1``, as at 115 MHz.
+
+12.5 Clock network
+------------------
+
+Release 1.5 rebuilds the grade's clock network for power with the rule of
+section 6.2, behind the grade's tree method (``tree_method`` = ``gate`` in
+``flow/setup.tcl``); A0, A1 and B keep the builder's trees of release 1.3
+byte for byte. The placement is release 1.4's. The figures of the routed
+grade are given in the following table beside those of release 1.4 (runs
+R35 and R37; power at typical on the workload at 130 MHz, the clock network
+as the walk of ``scripts/tree_split.tcl`` finds it).
+
+=======================================  ==========================  ==========================
+Figure                                   Release 1.4                 Release 1.5
+=======================================  ==========================  ==========================
+workload power                           39.11 mW                    35.45 mW
+clock network                            14.90 mW                    11.39 mW
+  top tree, every cycle                  8.06 mW, 852 buffers        6.15 mW, 718 buffers
+  behind the gates                       4.49 mW, 3,234 buffers      3.28 mW, 1,744 buffers
+  clock gates                            1.64 mW, 640                1.24 mW, 503
+  SRAM tap chains and gate copies        0.51 mW                     0.51 mW
+clock network buffers, wire              4,164, 292,611 um           2,543, 268,480 um
+levels from the port to a register       10 to 15                    11 to 15
+register insertion, slow                 2.593 to 2.744 ns           2.724 to 2.876 ns
+register insertion, fast                 1.050 to 1.200 ns           1.118 to 1.262 ns
+register skew, slow / fast               0.151 / 0.150 ns            0.152 / 0.145 ns
+routed balance buffers (top / behind)    298 / 208                   178 / 398
+hold buffers                             719 (0.74% of cell area)    989 (1.02%)
+=======================================  ==========================  ==========================
+
+The top tree switches every cycle: it runs from the port to the 1,443
+ungated registers and the clock inputs of the gates (335 of them in the top
+tree itself, the 168 accumulator gates on the MAC cells' gates). Behind
+the gates the cells switch only in the cycles that each gate passes. The
+SRAM advance stays at 0.5 ns (0.473 to 0.575 ns on the routed grade); the
+tap step found taps early enough in every trial of run R36, the lowest mean
+register insertion at the clock stage among them being 2.408 ns.
+
+The solver's limiting paths keep their skew: they are captured 0.255 to
+0.299 ns earlier than they are launched (release 1.4: 0.236 ns), both ends
+being ungated registers in the top tree. The path that limits setup is now
+the clock gating check of the fifth MAC cell's gate (+0.344 ns from
+``u_ctrl.mac_clear``), since the gate moved from its enable logic to the
+centre of its registers; the solver's worst path follows at +0.402 ns.
