@@ -15,20 +15,20 @@ aligner,synth_cells,40278
 aligner,timed_endpoints,40145
 aligner,wire_length_um,4.33864e+06
 aligner_130,bench_iteration_cycles,15075
-aligner_130,cell_area_um2,1.00081e+06
+aligner_130,cell_area_um2,958361
 aligner_130,core_area_um2,2.98456e+06
 aligner_130,die_area_um2,3.06145e+06
 aligner_130,die_aspect_ratio,1.49164
 aligner_130,excepted_endpoints,324
 aligner_130,exceptions,16
-aligner_130,hold_slack_ns,0.076625
+aligner_130,hold_slack_ns,0.051338
 aligner_130,max_delays_ns,60.192
 aligner_130,period_ns,7.692
-aligner_130,power_mw,39.1072
-aligner_130,setup_slack_ns,0.395059
+aligner_130,power_mw,35.4516
+aligner_130,setup_slack_ns,0.34428
 aligner_130,synth_cells,40669
-aligner_130,timed_endpoints,40149
-aligner_130,wire_length_um,4.62444e+06
+aligner_130,timed_endpoints,39875
+aligner_130,wire_length_um,4.55461e+06
 aligner_eco,bench_iteration_cycles,15075
 aligner_eco,cell_area_um2,979600
 aligner_eco,cells_moved_pct,0
