@@ -15,7 +15,8 @@ The block is handed over as two routed databases of revision 2, the
 A-stepping and the B-stepping of section 9, each with its GDS and the views
 of section 8. Both
 have the same outline, pins and supply straps, so the chip's floorplan serves
-either. The block is not yet signed off, and the README gives its status.
+either. Each database is handed over signed off, and the README names the
+release and the run that signed it off.
 
 2 Outline and abstract
 ======================

@@ -47,6 +47,7 @@ R34    release bars, all four        07dab3f   0.395     0         0.077      n/
 R35    grade's clock network, read   13fdd79   n/a       n/a       n/a        3,351     n/a    n/a
 R36    grade clock trials, power     515a11e   n/a       n/a       n/a        2,678     n/a    n/a
 R37    grade 1.5, timing and power   f182664   0.344     0         0.051      2,678     n/a    958,361
+R38    release bars, all four        2da3ce7   0.344     0         0.051      2,678     0      958,361
 =====  ============================  ========  ========  ========  =========  ========  =====  ==========
 
 Runs are numbered R01 upwards and layouts L1 upwards, so that a run names
@@ -76,7 +77,8 @@ read the databases of R34 and rebuilt none. R36's trials were routed from
 the clock stage of release 1.4's grade; its row gives the trial that was
 taken (T15). R37 signed off the grade of release 1.5 with the timing,
 layout, power and logic checks but not the release bars, which run R38
-adds.
+adds; R38's figures are those of the grade, those of A0, A1 and B equal
+R30's.
 R07's area is the cell
 area that the hold-buffer check read on layout L3, whose netlist L4 changes
 only by its slew repair. R01's slack is the synthesis estimate with ideal
