@@ -72,14 +72,13 @@ wait until it ends.
 2.3 Samples
 -----------
 
-Samples are accepted only while ``CTRL.enable`` is set and
-``STATUS.template_full`` is set. ``smp_ready`` is low in ``IDLE``. When
-``smp_valid`` is high in an ``IDLE`` cycle with ``tpl_valid`` low, the enable
-set and a full template, ``smp_ready`` rises in the next cycle and stays high
-for exactly 2,048 transfers. The first accepted sample belongs to pixel 0.
-Because ``smp_ready`` is low in ``IDLE``, a sample and a template beat are
-never accepted in the same cycle, and in an idle cycle in which both are valid
-the template beat is taken.
+An iteration starts only while ``CTRL.enable`` and ``STATUS.template_full`` are
+set. ``smp_ready`` is low in ``IDLE``. When ``smp_valid`` is high in an
+``IDLE`` cycle with ``tpl_valid`` low, the enable set and a full template,
+``smp_ready`` rises in the next cycle and stays high for exactly 2,048
+transfers. The first accepted sample belongs to pixel 0. Because ``smp_ready``
+is low in ``IDLE``, a sample and a template beat are never accepted in the same
+cycle, and in an idle cycle in which both are valid the template beat is taken.
 
 Clearing ``CTRL.enable`` lets a running iteration finish. ``smp_ready`` then
 stays low.
@@ -91,7 +90,8 @@ stays low.
 transfer, so each update is taken exactly once even with ``upd_ready`` held
 high. ``upd_param``, ``upd_scale`` and ``upd_residual`` are stable while
 ``upd_valid`` is high, and hold their values after the transfer until the edge
-at which ``upd_valid`` rises for the next update.
+at which ``upd_valid`` rises for the next update, or until a core reset clears
+them to 0.
 
 The update is ``(H + lambda*I)^-1 * b`` in the units of the steepest-descent
 values, so parameter ``i`` belongs to ``g_i`` of the template records. Their
@@ -135,8 +135,9 @@ map, and the cases of section 2.5 end with a two-cycle ERROR response
 (``hreadyout`` low with ``hresp`` high, then both high) and no effect.
 
 A write to a read-only register is answered OKAY and has no effect, at any
-time. ``hrdata`` is 0 after an AHB reset. It changes only for the last cycle of an
-OKAY read and then holds that read's data until the next one.
+time outside a core reset (section 5.1). ``hrdata`` is 0 from the assertion of
+``ahb_rst_n`` until the first OKAY read. It changes only for the last cycle of
+an OKAY read and then holds that read's data until the next one.
 
 The ``ID`` register lies in the AHB domain and is answered with no wait state.
 Every other register lies in the core domain and is reached over the bridge of
@@ -188,9 +189,9 @@ Bit    Name                Meaning
                            to clear (revision 2)
 =====  ==================  ===============================================================
 
-A write to ``STATUS`` is always accepted. An event in the same core cycle as a
-write that clears its bit leaves the bit set, for ``singular`` and
-``floor_hit`` alike. A core reset clears both.
+A write to ``STATUS`` is accepted outside a core reset. An event in the same
+core cycle as a write that clears its bit leaves the bit set, for ``singular``
+and ``floor_hit`` alike. A core reset clears both.
 
 ``floor_hit`` is set in the core cycle in which ``SCALE`` is written, when the
 raw scale ``S_raw`` of that scan is below ``max(SCALE_FLOOR, 1)`` (Block
@@ -234,6 +235,9 @@ Each half acts only on a rising level that it sees after it has seen the other
 side low since its own reset. The holding registers have no reset, so that an
 acknowledge that the AHB half has caught always returns valid data.
 
+The bridge needs ``core_clk`` faster than half of ``ahb_clk``; the two clocks
+may have any phase.
+
 5 Resets
 ========
 
@@ -248,16 +252,20 @@ A core reset alone clears the sequencer, the datapath registers, the
 configuration registers, the weight table, ``STATUS`` and the core half of the
 bridge. The memories keep their contents, but ``template_full`` is cleared, so
 a new template must be loaded. ``smp_ready``, ``tpl_ready`` and ``upd_valid``
-are low from the assertion until the release. After the release the block
-clears histogram bank 0 (512 cycles) and raises ``tpl_ready`` in ``IDLE``.
+are low from the assertion until the release. A valid held across a core reset
+is taken as the first transfer after it: beat 0 of a new load, or sample 0 of
+the next iteration. After the release the block clears histogram bank 0 (512
+cycles) and raises ``tpl_ready`` in ``IDLE`` 516 ``core_clk`` cycles after the
+release (514 with ``test_mode`` high).
 
 The AHB half sees the core reset through a reset synchronizer on ``ahb_clk``
 followed by a two-flop synchronizer. It acts on the assertion within three
 ``ahb_clk`` edges and on the release four ``ahb_clk`` edges after the core half
 leaves reset. An access that starts between the assertion and the moment the
-AHB half acts on it waits and then ends with ERROR. Counted from the rise of ``core_rst_n``,
-an access may end with ERROR for up to three ``core_clk`` periods plus four
-``ahb_clk`` periods, and is answered normally after that. While it is asserted, every access to a core register ends with
+AHB half acts on it waits and then ends with ERROR. An access whose address
+phase ends within three ``core_clk`` periods plus four ``ahb_clk`` periods of
+the rise of ``core_rst_n`` may end with ERROR, and a later one is answered
+normally. While it is asserted, every access to a core register ends with
 ERROR and no effect. A pending access ends with ERROR, unless its acknowledge
 has already been seen, in which case it completes with its data.
 
@@ -283,3 +291,6 @@ and its response is never returned. No access is replayed after either reset.
 
 Both resets may assert and release in any order. After both have been
 released, and once ``tpl_ready`` is high, every port behaves as after power-up.
+When ``ahb_rst_n`` is released while ``core_rst_n`` is low, the AHB half acts on
+the core reset within three ``ahb_clk`` edges of its own release, and an access
+taken before that waits and ends with ERROR.

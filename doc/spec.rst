@@ -195,7 +195,7 @@ the gradient ``b[i]``. Term number ``t(i,j)`` is
 ``i*7 - i*(i-1)/2 + (j - i)``.
 
 Each accumulator is 48 bits and is cleared at the start of pass 2. Over 2,048
-pixels a term is below ``2^41`` in magnitude, so the accumulators never wrap.
+pixels a term is at most ``2^41`` in magnitude, so the accumulators never wrap.
 Cell ``c`` adds term ``t = k*MAC_CELLS + c`` in cycle ``k`` of a pixel.
 
 4.6 Solver
